@@ -57,19 +57,38 @@ tile-views: $(TILE_VIEWS_ROUTED)/efpga_tile.lef
 .PHONY: tile-cts tile-grt tile-route tile-final tile-views
 
 # TILE ECO
-# The last hold and slew misses are repaired on the routed database, and the
-# flow's final report and GDS steps run again in the variant eco.
-TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/efpga_tile/eco
-TILE_ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TILE_ORFS)) FLOW_SDC_SOURCE=$(TILE_SDC)
+# Both variants start from the routed base database. connect only joins the
+# supply pins of the dont_touch track drivers. eco also repairs hold in the
+# functional mode, which times scan_in against fab_clk as sign-off does, and
+# routes the changed nets again. Each variant then runs the flow's final
+# report and GDS steps.
+TILE_VARIANTS = $(TILE_WORK)/results/asap7/efpga_tile
+tile_orfs_variant = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(TILE_ORFS)) \
+	FLOW_SDC_SOURCE=$(TILE_SDC) ECO_SOURCE=$(abspath $(TILE_RESULTS))
 
-$(TILE_ECO_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.gds flow/common/eco_hold.tcl
-	mkdir -p $(TILE_ECO_RESULTS)
-	$(TILE_ORFS_ECO) ECO_SOURCE=$(abspath $(TILE_RESULTS)) ECO_SDC=constraints/efpga_tile/func.sdc run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(TILE_ORFS_ECO) do-6_report do-gds
+$(TILE_VARIANTS)/connect/6_final.gds: $(TILE_RESULTS)/6_final.gds flow/common/eco_hold.tcl
+	mkdir -p $(@D)
+	$(call tile_orfs_variant,connect) ECO_REPAIR=0 run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call tile_orfs_variant,connect) do-6_report do-gds
 
-tile-eco: $(TILE_ECO_RESULTS)/6_final.gds
+$(TILE_VARIANTS)/eco/6_final.gds: $(TILE_RESULTS)/6_final.gds flow/common/eco_hold.tcl
+	mkdir -p $(@D)
+	$(call tile_orfs_variant,eco) ECO_SDC=constraints/efpga_tile/func.sdc run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call tile_orfs_variant,eco) do-6_report do-gds
 
-.PHONY: tile-eco
+# Views of the ECO tile, one corner per session as for the base tile.
+$(TILE_WORK)/views_eco/efpga_tile.lef: $(TILE_VARIANTS)/eco/6_final.gds flow/efpga_tile/abstract.tcl
+	mkdir -p $(@D)
+	for corner in slow fast typical; do \
+	  $(call tile_orfs_variant,eco) CORNERS=$$corner ABSTRACT_STAGE=6_final VIEWS_DIR=$(abspath $(@D)) \
+	    run RUN_SCRIPT=flow/efpga_tile/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+tile-connect: $(TILE_VARIANTS)/connect/6_final.gds
+tile-eco: $(TILE_VARIANTS)/eco/6_final.gds
+tile-eco-views: $(TILE_WORK)/views_eco/efpga_tile.lef
+
+.PHONY: tile-connect tile-eco tile-eco-views
 
 # ROUTED PICTURE
 doc/tile_routed.png: $(TILE_RESULTS)/6_final.odb flow/common/placement_picture.py

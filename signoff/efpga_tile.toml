@@ -6,13 +6,20 @@ design = "designs/efpga_tile.json"
 # apart, so paths between them are timed, not crossings.
 related_clocks = [["scan_clk_0", "scan_clk_1", "scan_clk_2", "scan_clk_3"]]
 
+# The netlist simulations behind power and gatesim take over an hour to
+# build at this size, so every time-out is tripled.
+patience = 3
+
+# The layout is that of a flow variant: base, or an ECO on it, which
+# -D tile_variant=NAME selects. Synthesis is always the base run's.
 [vars]
 workload = "virus"
+tile_variant = "eco"
 
 [files]
 synth = "build/flow/efpga_tile/results/asap7/efpga_tile/base/1_2_yosys.v"
-odb = "build/flow/efpga_tile/results/asap7/efpga_tile/base/6_final.odb"
-gds = "build/flow/efpga_tile/results/asap7/efpga_tile/base/6_final.gds"
+odb = "build/flow/efpga_tile/results/asap7/efpga_tile/$tile_variant/6_final.odb"
+gds = "build/flow/efpga_tile/results/asap7/efpga_tile/$tile_variant/6_final.gds"
 
 [[mode]]
 name = "func"

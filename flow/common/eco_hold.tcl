@@ -1,28 +1,17 @@
-# HOLD ECO ON THE ROUTED DATABASE
-# Reads the final database of the base run with its extracted parasitics,
-# repairs hold in the sign-off mode that still fails, reroutes only the nets
-# whose pins changed or moved and writes 6_1_fill.odb of the ECO variant,
-# which the flow's final report and GDS steps then take. The flow SDC times
-# scan_in against the scan clocks alone, so the functional mode's own SDC
-# gives the repair its misses.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set source $::env(ECO_SOURCE)
 read_db $source/6_final.odb
-source $::env(LAYER_PARASITICS_FILE)
-foreach corner {slow fast} {
-  read_spef -corner $corner $source/6_final.spef
+set block [ord::get_db_block]
+
+# ECO_REPAIR=0 leaves cells and wires alone and only joins the supply pins.
+set repair 1
+if {[info exists ::env(ECO_REPAIR)]} {
+  set repair $::env(ECO_REPAIR)
 }
 
-# The SDC reads the mean clock arrival, so the parasitics come first.
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
-# NETS BEFORE
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -39,52 +28,237 @@ proc net_pins {block} {
   return $pins
 }
 
-set block [ord::get_db_block]
-set before [net_pins $block]
-
-# REPAIR
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
-source $::env(PLATFORM_DIR)/fastroute.tcl
-remove_fillers
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
-detailed_placement
-check_placement -verbose
-
-# NETS AFTER
-# A net whose pins, cells or places changed loses its wires and is routed
-# again. New nets have none.
-set rerouted 0
-dict for {name terms} [net_pins $block] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
-    continue
+proc wire_boxes {wire} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      lappend boxes [list [[$shape cget -layer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
+  return $boxes
 }
-utl::info FLW 980 "ECO: $rerouted nets to route again."
 
-# ROUTE
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+if {$repair} {
+  # TIMING
+  # The SDC reads the mean clock arrival, so the parasitics come first.
+  source $::env(LAYER_PARASITICS_FILE)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $source/6_final.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+
+  # CELLS BEFORE
+  set before [net_pins $block]
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  remove_fillers
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # REPAIR
+  # Only the endpoints that miss hold get buffers, one at a time in front of
+  # the endpoint until it has the margin. repair_timing would also buffer
+  # every endpoint that is already inside the margin (18 buffers where
+  # sign-off misses two endpoints), and each net it touches must be routed
+  # again among fixed wires.
+  global_route -start_incremental
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    lappend misses [get_full_name [get_property $path_end endpoint]]
+  }
+  set misses [lsort -unique $misses]
+  utl::info FLW 988 "ECO: [llength $misses] endpoints miss hold."
+  foreach pin $misses {
+    for {set count 0} {$count < 4} {incr count} {
+      set slack [get_property [get_pins $pin] slack_min]
+      utl::info FLW 987 "ECO: hold slack [format %.1f $slack] at $pin"
+      if {$slack >= $margin} {
+        break
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold_net
+    }
+  }
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+
+  # PLACEMENT
+  # Every cell that repair left as it was is locked, so that legalization
+  # moves only the new and resized cells and no routed pin leaves its wires.
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  utl::info FLW 983 "ECO: [llength $changed] new or resized cells, [llength $locked] locked."
+
+  # NETS TO ROUTE AGAIN
+  # A net whose pins, cells or places changed loses its wires. So does every
+  # net with M1 inside a changed cell, because the router keeps old wires as
+  # they are and would leave them on the new cell's pins.
+  set reroute [dict create]
+  dict for {name terms} [net_pins $block] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+      dict set reroute $name 1
+    }
+  }
+  set areas {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set covered 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $reroute [$net getName]]} {
+      continue
+    }
+    foreach box [wire_boxes [$net getWire]] {
+      lassign $box layer x0 y0 x1 y1
+      if {$layer ne "M1"} {
+        continue
+      }
+      foreach area $areas {
+        lassign $area ax0 ay0 ax1 ay1
+        if {$x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0} {
+          dict set reroute [$net getName] 1
+          incr covered
+          break
+        }
+      }
+      if {[dict exists $reroute [$net getName]]} {
+        break
+      }
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $reroute] {
+    incr destroyed [destroy_wire [$block findNet $name]]
+  }
+  utl::info FLW 980 "ECO: [dict size $reroute] nets to route again, $covered of them on M1 in a changed cell, $destroyed wires destroyed."
+
+  # ROUTE
+  # The router keeps the old wires fixed in its first three passes, and each
+  # pass still visits the whole die (30 to 40 minutes on four threads). It
+  # also holds the clock nets' double-spacing rule against the M1 and M2
+  # rails and finds about 900 markers there on untouched wires, which the
+  # base route left and sign-off's routing check passed. The route stops
+  # after two passes, the ECO fails on any marker that touches a net it
+  # routed, and the rest is left to sign-off's routing check.
+  global_route -end_incremental
+  set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+
+  # A pin whose access the old wires block stops the router with DRT-1231.
+  # Its net loses its wires and the route starts again, at most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $drc_report -droute_end_iter 1 -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$blocked eq "" || $attempt == 3} {
+      utl::error FLW 984 "ECO: detailed route failed: $message"
+    }
+    foreach {line pin} $blocked {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        destroy_wire [$iterm getNet]
+        dict set reroute [[$iterm getNet] getName] 1
+        utl::info FLW 985 "ECO: no access to $pin, net [[$iterm getNet] getName] routed again."
+      }
+    }
+  }
+
+  set report [open $drc_report]
+  set markers 0
+  set own 0
+  foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} [read $report]] {
+    incr markers
+    foreach origin $sources {
+      if {[string match net:* $origin] && [dict exists $reroute [string map {\\ ""} [string range $origin 4 end]]]} {
+        incr own
+        break
+      }
+    }
+  }
+  close $report
+  utl::info FLW 986 "ECO: $markers routing markers, $own of them on nets routed here."
+  if {$own > 0} {
+    write_db $::env(RESULTS_DIR)/6_0_eco_markers.odb
+    utl::error FLW 989 "ECO: markers on nets routed here."
+  }
+  filler_placement $::env(FILL_CELLS)
+}
 
 # SUPPLY PINS
 # global_connect skips dont_touch cells, and the switch-block track drivers
-# are dont_touch so that the floorplan's buffer removal keeps them. Routed,
-# they need no protection, so their supply pins are joined here.
+# are dont_touch so that the floorplan's buffer removal keeps them. They are
+# released for the connection only.
+set fixed_cells {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
+    lappend fixed_cells $inst
     $inst setDoNotTouch 0
   }
 }
 global_connect
+foreach inst $fixed_cells {
+  $inst setDoNotTouch 1
+}
+
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr open_pins
+    }
+  }
+}
+utl::info FLW 981 "ECO: [llength $fixed_cells] dont_touch cells, $open_pins supply pins on no net."
+if {$open_pins > 0} {
+  utl::error FLW 982 "ECO: supply pins left unconnected."
+}
 
 # The flow SDC goes on with the database, so that the views keep all five
-# clocks and free test controls.
+# clocks and free test controls. The final report writes no SDC of its own.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $source/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+foreach stage {6_1_fill 6_final} {
+  file copy -force $source/6_final.sdc $::env(RESULTS_DIR)/$stage.sdc
+}
