@@ -267,6 +267,8 @@ proc end_kind {vertex} {
   }
   $edges finish
   if {!$checked} { return "" }
+  # Scan data inputs take shift paths only, which the shift mode times.
+  if {[get_property $pin lib_pin_name] eq "SI"} { return "" }
   set instance [get_full_name [$pin instance]]
   if {[dict exists $kind_of $instance]} { return [dict get $kind_of $instance] }
   return register:[get_full_name [[$pin instance] cell]]
