@@ -29,11 +29,12 @@ TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_CONFIG = flow/efpga_top/config.mk
 TOP_SDC ?= constraints/efpga_top/flow.sdc
 
-# The top reads the tile by its views and its layout, by default the routed
-# tile's. A run on other views names their folder on the command line, and
+# The top reads the tile by its views and its layout, by default those of
+# the tile's hold ECO on its routed database. A run on other views names their folder on the command line, and
 # sets TILE_GDS empty when they come without a layout.
-TILE_VIEWS ?= $(TILE_WORK)/views
-TILE_GDS ?= $(TILE_RESULTS)/6_final.gds
+TILE_FINAL = $(TILE_WORK)/results/asap7/efpga_tile/eco
+TILE_VIEWS ?= $(TILE_WORK)/views_eco
+TILE_GDS ?= $(TILE_FINAL)/6_final.gds
 TOP_TILE_VIEWS = $(addprefix $(TILE_VIEWS)/,efpga_tile.lef efpga_tile_slow.lib efpga_tile_fast.lib)
 
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \

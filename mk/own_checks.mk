@@ -6,17 +6,17 @@ OWN_WORK = build/own
 OWN_CASES = $(OWN_WORK)/cases
 
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-FLAT_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+FLAT_TILE_NETLIST ?= $(TILE_FINAL)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
-FLAT_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
+FLAT_TILE_SPEF ?= $(TILE_FINAL)/6_final.spef
 
-PHYSICAL_TILE_DATABASE ?= $(TILE_RESULTS)/6_final.odb
-PHYSICAL_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
+PHYSICAL_TILE_DATABASE ?= $(TILE_FINAL)/6_final.odb
+PHYSICAL_TILE_SPEF ?= $(TILE_FINAL)/6_final.spef
 PHYSICAL_TOP_DATABASE ?= $(TOP_RESULTS)/6_final.odb
 PHYSICAL_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 
-CLUSTER_DESIGN ?= $(TILE_RESULTS)/6_final.odb
-CLUSTER_SPEF ?= $(TILE_RESULTS)/6_final.spef
+CLUSTER_DESIGN ?= $(TILE_FINAL)/6_final.odb
+CLUSTER_SPEF ?= $(TILE_FINAL)/6_final.spef
 
 OWN_OPENROAD = openroad -no_splash -exit -threads 1
 

@@ -32,7 +32,7 @@ export -f signoff_level
 export jobs
 
 # LAYOUT
-step tile_layout make -s tile-final tile-views FLOW_CORES="$jobs"
+step tile_layout make -s tile-final tile-eco tile-eco-views FLOW_CORES="$jobs"
 step top_layout make -s top-final FLOW_CORES="$jobs"
 
 # SIGN-OFF
@@ -42,7 +42,7 @@ step signoff_top_virus signoff_level signoff/efpga_top.toml virus build/signoff/
 step signoff_top_shift signoff_level signoff/efpga_top.toml shift build/signoff/efpga_top-shift
 
 # OWN CHECKS
-results_tile=build/flow/efpga_tile/results/asap7/efpga_tile/base
+results_tile=build/flow/efpga_tile/results/asap7/efpga_tile/eco
 results_top=build/flow/efpga_top/results/asap7/efpga_top/base
 step four_state scripts/four_state.sh
 step segments env SEGMENTS_DESIGN=$results_tile/6_final.odb SEGMENTS_SPEF=$results_tile/6_final.spef \

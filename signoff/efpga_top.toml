@@ -6,12 +6,16 @@ design = "designs/efpga_top.json"
 # apart, so paths between them are timed, not crossings.
 related_clocks = [["scan_clk_0", "scan_clk_1", "scan_clk_2", "scan_clk_3"]]
 
-# The tile's views and layout are the routed tile's. A run on a top built
+# The netlist simulations behind power and gatesim take over an hour to
+# build at this size, so every time-out is tripled.
+patience = 3
+
+# The tile's views and layout are those of its hold ECO. A run on a top built
 # from other views names them with -D tile_views=FOLDER.
 [vars]
 workload = "virus"
-tile_views = "build/flow/efpga_tile/views"
-tile_gds = "build/flow/efpga_tile/results/asap7/efpga_tile/base/6_final.gds"
+tile_views = "build/flow/efpga_tile/views_eco"
+tile_gds = "build/flow/efpga_tile/results/asap7/efpga_tile/eco/6_final.gds"
 
 [files]
 synth = "build/flow/efpga_top/results/asap7/efpga_top/base/1_2_yosys.v"

@@ -8,8 +8,8 @@ export CONSTRAINTS_DIR = constraints/efpga_top
 # The tile comes in as a macro, by the views written from the routed tile.
 # A run on other views (those of the placed tile) names their folder in
 # TILE_VIEWS, and TILE_GDS empty when they come without a layout.
-TILE_VIEWS ?= build/flow/efpga_tile/views
-TILE_GDS ?= build/flow/efpga_tile/results/asap7/efpga_tile/base/6_final.gds
+TILE_VIEWS ?= build/flow/efpga_tile/views_eco
+TILE_GDS ?= build/flow/efpga_tile/results/asap7/efpga_tile/eco/6_final.gds
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/efpga_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/efpga_tile_slow.lib
 export ADDITIONAL_GDS = $(TILE_GDS)
