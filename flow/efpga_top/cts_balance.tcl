@@ -5,11 +5,15 @@
 # its clock's mean arrival. Round by round, the registers of a net that come
 # more than 10 ps early at the slow corner are moved behind one more buffer
 # beside the net's driver, until none is early.
-proc balance_early_registers {clock corner early round} {
+proc balance_early_registers {clock corner early round {keep {}}} {
   estimate_parasitics -placement
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
-  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all $clock]} {
+    return 0
+  }
+  set pins [dict get $all $clock]
 
   set times {}
   dict for {pin corners} $pins {
@@ -19,6 +23,9 @@ proc balance_early_registers {clock corner early round} {
 
   set early_by_net [dict create]
   dict for {pin corners} $pins {
+    if {[dict exists $keep $pin]} {
+      continue
+    }
     if {[dict get $corners $corner] < $mean - $early} {
       dict lappend early_by_net [get_full_name [$pin net]] [sta::sta_to_db_pin $pin]
     }
@@ -52,6 +59,20 @@ proc balance_early_registers {clock corner early round} {
 for {set round 0} {$round < 16} {incr round} {
   if {[balance_early_registers fab_clk slow 10e-12 $round] == 0} {
     break
+  }
+}
+
+# In shift the ring domain takes scan_clk_3 through its own mux, about
+# 360 ps ahead of the balanced phase 3 registers that share its chains, and
+# hold repair could not mend that. The registers that fab_clk reaches stay
+# where its balance put them, and the others are balanced to each scan clock.
+estimate_parasitics -placement
+set fab_sinks [dict get [::clock_arrival::latencies [::clock_arrival::macros]] fab_clk]
+foreach clock {scan_clk_0 scan_clk_1 scan_clk_2 scan_clk_3} {
+  for {set round 0} {$round < 24} {incr round} {
+    if {[balance_early_registers $clock slow 10e-12 ${clock}_$round $fab_sinks] == 0} {
+      break
+    }
   }
 }
 detailed_placement

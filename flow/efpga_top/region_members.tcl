@@ -1,31 +1,16 @@
-# REGION MEMBERS
-# Repair buffers and tie cells join no group, and a few stand on a tile edge
-# or in a halo. A cell of no group above the south band joins the spine row
-# at its height, so that the legalizer moves it sideways into the spine and
-# not hundreds of microns down into the band.
+# SPINE REGIONS
+# The regions have placed each spine row beside its tiles in global
+# placement. The legalizer packs a region's members into its corners once
+# the region holds cells that global placement left outside it, and ran the
+# spine foot to full density (top-11), so the regions are removed here and
+# every cell is legalised where global placement put it.
 set block [ord::get_db_block]
-set rows {}
+set removed 0
 foreach region [$block getRegions] {
-  if {[string match spine_* [$region getName]]} {
-    set box [lindex [$region getBoundaries] 0]
-    lappend rows [list [$box yMin] [$box yMax] [lindex [$region getGroups] 0]]
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
   }
+  odb::dbRegion_destroy $region
+  incr removed
 }
-
-set joined 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isCore]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach row $rows {
-    lassign $row low high group
-    if {$y >= $low && $y < $high} {
-      $group addInst $inst
-      incr joined
-      break
-    }
-  }
-}
-utl::info FLW 981 "$joined cells of no group joined the spine row at their height."
+utl::info FLW 981 "$removed placement regions removed before detailed placement."
