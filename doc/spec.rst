@@ -424,6 +424,14 @@ delays take the built tree's mean, and repairs hold against it. The spine
 and route_en bounds in the segment constraints are raised by the same mean
 arrival, because the timer adds it to every path from or to a track port.
 
+At the top, the tree builder takes each tile's insertion from its views,
+and the top's registers are balanced to the mean ``fab_clk`` arrival with
+extra buffers on the early leaf nets. The ring domain takes ``scan_clk_3``
+through its own mux and shares the tail segments of the chains with the
+phase 3 registers, so in shift it is balanced to the mean of that scan
+clock as well. Registers that ``fab_clk`` reaches are left where its own
+balance put them.
+
 Timing plan
 ===========
 
@@ -581,6 +589,10 @@ tile, spine, east tile, margin) and 4.860 + 38.340 + 3 x 112.320 + 108.810 +
 4.860 = 493.830 um tall (margin, band, three tile pitches, the top tile,
 margin). Rows keep 2.7 um from a tile's north and south edges, so no row lies
 in a channel, and the channels carry only supply straps and wires above M6.
+
+Each spine row's cells are placed by region beside their two tiles in global
+placement. The regions are removed before legalization, because the
+legalizer packs a region's members into its corners.
 
 All tile pins sit on the tile's west edge (in R0) on M4 and M6, in one pin
 order written once. The order follows the spine from south to north: each

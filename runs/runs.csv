@@ -26,3 +26,10 @@ tile-12,tile,clock tree,-134.1,-22866,-21.7,,,4247,31091,06da7f1
 tile-12,tile,global route,,,,0,,4247,31091,06da7f1
 tile-12,tile,final (sign-off timing),-142.1,-23670,-34.0,0,0,4247,31091,06da7f1
 tile-13,tile,hold ECO (stopped in the second route pass),,,-35.4,,997,,,fb6637a
+tile-14,tile,supply pins joined on tile-12 (connect),,,,,,4247,31091,389027b
+tile-14,tile,hold ECO on tile-12 (eco; sign-off timing),-142.1,-23600,6.3,,0,4247,31099,389027b
+top-11,top,clock tree (frozen RTL; routed tile views; placement RC),-9.3,,-106.6,,,3369,25820,eb4deb2
+top-11,top,global route,-168.1,-6821,-117.7,0,,3369,25820,eb4deb2
+top-11,top,detailed route (stopped in the second pass),,,,0,25726,3369,25820,eb4deb2
+top-12,top,global route (regions lifted before legalisation),-90.9,-2009,-106.7,0,,3331,25486,eb4deb2
+top-12,top,final (sign-off timing),-158.4,-2515,-95.5,0,0,3331,25486,eb4deb2

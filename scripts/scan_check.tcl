@@ -120,8 +120,10 @@ proc scan_loads {net} {
   return $loads
 }
 
+# scan_en crosses the top's whole height through a repeater chain of more
+# than 32 buffers, so the search goes deep.
 proc reaches_port {net port} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return 1

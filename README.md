@@ -13,21 +13,38 @@ staggered shift phases.
 
 ![Routed tile](doc/tile_routed.png)
 
-**Status: not signed off.** This is the first full pass. The RTL is frozen
-at commit 58cea05 (see below). The tile goes from its RTL through scan,
-clock trees and routing to a DRC-clean GDS, and `signoff run
-signoff/efpga_tile.toml` has run on it whole: SIGNOFF FAIL, with 19 checks
-passing (LVS, DRC, equivalence and mutants among them) and every miss listed
-below and in `signoff/pending`. The top is placed with its eight tiles, scan and a
-balanced clock tree, and globally routed without overflow; its detailed
-route did not finish in this pass, so the top has no GDS and no whole
-sign-off run yet. The placed top is in `doc/top_placed.png`.
+**Status: not signed off.** The RTL is frozen at commit 58cea05 (see
+below). Both levels now go from the RTL through scan, clock trees and
+routing to a GDS without routing markers. The tile's final database is a
+hold ECO on its routed database (tile-14 on tile-12), and the top (top-12)
+was routed clean on the routed tile's views and merged with the tile's
+layout. `signoff run` has run on both final databases, check group by
+check group as listed below, and fails at both levels. Every miss stands in
+`signoff/pending`. The routed top is in `doc/top_routed.png`.
 
-Figures below come from the commit named in each run's row of
-`runs/runs.csv`. The tile's RTL has not changed since 1dc8511, so the
-tile-12 figures hold for the frozen RTL. The freeze commit changed one line
-of the top's RTL after the top's runs and mutant count, which were made
-before it; the top's bench passes on it.
+Figures below come from the runs named in `runs/runs.csv` and
+`runs/*.rst`. The tile's layout figures come from tile-12 and tile-14, the
+top's from top-12, all on the frozen RTL. Top-12 ran the committed flow's
+steps in the flow variant `spread` (sign-off with `-D top_variant=spread`),
+and timed the tile by its tile-12 views, which differ from the ECO tile's
+views only in the hold needed at `scan_in`.
+
+## Sign-off
+
+| check | tile (tile-14) | top (top-12) |
+|---|---|---|
+| lock, size, structure, placement, parasitics, corners | PASS | PASS |
+| equivalence | PASS | FAIL, the 16 tile `scan_in` pins that the top's stitch drives |
+| rtl, routing, electrical, clocks, sdc | PASS | see the run's record |
+| grid | PASS | PASS |
+| crossings | PASS | see the run's record |
+| slack | FAIL, setup -142.1 ps in func and config at SS (559 endpoints); hold met in every mode | FAIL, setup -158.4 ps (func), -43.9 ps (shift); hold -95.5 ps (shift), -8.8 ps (func, FF) |
+| electrical | PASS | FAIL, 83 pins over the slew limit at SS |
+| DRC, LVS | PASS | see the run's record |
+| power and IR | not measured yet (see open items) | not measured yet |
+| gate simulation | not run on the final netlists | not run |
+| constrained, exceptions | open (tool rows) | see the run's record |
+| design, bench, coverage, mutants | PASS in CI on the frozen RTL | PASS in CI on the frozen RTL |
 
 ## Targets
 
@@ -35,23 +52,23 @@ before it; the top's bench passes on it.
 |---|---|---|---|
 | pass-through throughput | 128 bits a cycle | 128 | bench `passthrough` |
 | SoC input to the far cluster flop of a row-0 tile | at most 4 cycles | 3 | bench `functions` |
-| switch-block hop, track to track, SS | at most 100 ps | 84.2 ps | tile-10 |
+| switch-block hop, track to track, SS | at most 100 ps | 89.9 ps on the routed tile | tile-12 |
 | one cycle, cluster flop through crossbar and one cone to the flop bank | met | +371.9 ps at SS on the placed tile, all 48 cluster and cone rows (`make cluster-path`) | tile-12 placement |
-| setup and hold, four modes, SS and FF | met | routed tile: setup -142.1 ps in func and config at SS, hold -34.0 ps at scan_in (func, config); shift and capture met at SS and FF. Top not timed after routing | tile-12 |
+| setup and hold, four modes, SS and FF | met | tile: setup -142.1 ps (func, config), hold met; top: see the sign-off table | tile-14, top-12 |
 | clusters per tile | 9 to 15, whole rows of three | 12 | tile-01 |
-| tile cells | about 25,000 | 28,063 synthesized, 31,091 routed (fill, decap and taps aside) | tile-01, tile-12 |
-| top cells of its own | about 13,000 | 20,596 synthesized, 28,165 after the tree | top-01, top-09 |
+| tile cells | about 25,000 | 28,063 synthesized, 31,099 routed (fill, decap and taps aside) | tile-01, tile-14 |
+| top cells of its own | about 13,000 | 20,596 synthesized, 25,486 routed | top-01, top-12 |
 | tile outline | 3:2 at 52% | 73.224 x 108.810 um, 51.9% at start, 56.5% routed | tile-12 |
-| top die | | 196.182 x 493.830 um, 15.8% of the rows outside the tiles after the tree | top-09 |
+| top die | | 196.182 x 493.830 um | top-07 |
 | channels between tiles | at most 10 um | 3.510 um | top-07 |
 | SLVT share | at most 28% of cells | 10.7% of the routed tile | tile-12 |
-| hold buffers | under 8% of cell area | 1.64% of the routed tile (955 buffers) | tile-12 |
-| static IR drop | 3% per rail, shared between the levels | not measured: the check could not run (768 cells without supply pins) | tile-12 |
-| scan chains | 16, balanced within 5% | tile chains 2,634 and 2,635 flops with six lockup latches; top chains 2,887 to 2,890 (0.1%) | tile-12, top-09 |
+| hold buffers | under 8% of cell area | 1.64% of the routed tile-12 (955 buffers), and 8 more in the ECO (tile-14) | tile-12, tile-14 |
+| static IR drop | 3% per rail, shared between the levels | not measured by sign-off at either level; the flow's own estimate without a workload is 1.36 mV (tile) and 1.58 mV (top) | tile-14, top-12 |
+| scan chains | 16, balanced within 5% | tile chains 2,634 and 2,635 flops with six lockup latches; top chains 2,887 to 2,890 (0.10%), scan check PASS at both levels | tile-14, top-12 |
 | flops per phase in a tile | within 1% | 1,312 / 1,323 / 1,317 / 1,317 | tile-12 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 | top 28/30 and 19/20 (counted before the freeze commit changed one line of the top); tile 26/30 and 20/20 | sign-off mutants, tile-12 |
-| shift simulation through every chain | passes on the final netlist | not run on a final netlist (no final top) | |
+| mutants caught | 85% of 30, 70% of 20 | tile 26/30 and 20/20, top 28/30 and 19/20 | sign-off mutants |
+| shift simulation through every chain | passes on the final netlist | see open items | |
 
 ## RTL freeze
 
@@ -66,35 +83,31 @@ from a report, a review or a failing test, and names it in its commit.
 Each stands in `signoff/pending` with its figure.
 
 - **Tile setup** (rows `tile_setup`, `efpga_tile:slack:setup/*`): -142.1 ps
-  in func and config at SS on the routed tile, 565 endpoints. They are the
-  capture segments into the flop banks, where one element traversal is too
-  deep for its budget (cone about 210 ps, connection block about 110 ps,
-  flop bank muxes about 130 ps). Sizing does not close them; closure should
-  first cut the cone's depth or give the capture class a cut nearer the
-  flop bank.
-- **Tile sign-off faults found by tile-12** (rows `efpga_tile:grid:pins`,
-  `efpga_tile:ir:*`, `efpga_tile:slack:hold/*`, `efpga_tile:crossings:*`,
-  `efpga_tile:gatesim:*`): the 768 dont_touch track drivers had no supply
-  pins, so the IR check could not run for either workload; hold missed by
-  34.0 ps at scan_in; crossings were unlisted; gate simulation from random
-  starts stopped on the fabric's loops. The grid builder now joins those
-  pins, the crossings are listed, the cut gates have a simulation delay and
-  the RTL masks soc_cfg_done in test mode, but the tile has not been rebuilt
-  and signed off with these. The hold ECO (tile-13) was stopped in its
-  route, with 997 markers after its first pass.
+  in func and config at SS, 559 endpoints. They are the capture segments
+  into the flop banks, where one element traversal is too deep for its
+  budget (cone about 210 ps, connection block about 110 ps, flop bank muxes
+  about 130 ps). Sizing does not close them; closure should first cut the
+  cone's depth or give the capture class a cut nearer the flop bank.
+- **Top timing** (rows `top_setup`, `efpga_top:slack:*`,
+  `efpga_top:electrical:slew/*`): setup misses at the northern lanes' clock
+  gate enables and in shift into track inputs; shift hold from each tile's
+  `scan_out` into the first lane flop of a chain's tail, which hold repair
+  after the tree could not mend; 83 pins over the slew limit. A hold and
+  slew ECO on the routed top, as on the tile, comes next.
+- **Top equivalence** (row `efpga_top:equiv:macros`): the tile `scan_in`
+  pins driven by the top's stitch are not covered by the `[[inserted]]`
+  entry.
+- **Power and IR** (row `efpga_tile:ir:*`): sign-off's workload simulation
+  of the tile's final netlist did not build within its time-out with one or
+  two compile jobs, and a later build was stopped for memory beside the top's
+  detailed route. The sign-off configurations now triple every time-out.
+- **Gate simulation** (row `efpga_tile:gatesim:*`): not rerun on the final
+  netlists.
 - **Segments** (row `segments`): the hop meets its 100 ps (89.9 ps), and
-  eight classes are over their budgets on the routed tile. It also reports
-  2,970 loop breaks of the timer's own under the mode constraints (the tool
-  fault below), and scan shift paths from a flop to the next SI pin that
-  fall in no class, which the script does not yet expect.
-- **Top** (rows `top_route`, `top_setup`): the top's detailed route was
-  stopped in its first pass with 28,091 markers, so it has no GDS and no
-  whole sign-off run. Its timing was read on the placed tile's views only.
-  Finding those markers comes first, then the top on the routed tile's views.
+  eight classes are over their budgets on the routed tile.
 - **Tool rows**: the timer breaks the fabric's loops at arcs of its own
   choice (`constrained`), and those breaks leave the cascade link bound with
-  no timed path (`exceptions`).
-- **Shift simulation through all 16 chains** needs the final top netlist.
+  no timed path (`exceptions`). `scripts/segments.tcl` stands in.
 - The locked planned sizes (50,000 cells for a tile and 26,000 for the top)
   are twice the requirements' 25,000 and 13,000 (row `locked_sizes`).
 - Mutant survivors that want better tests: a lane clock gate's test enable
@@ -130,7 +143,9 @@ make bench             # every bench run on the RTL
 make tile-place        # the tile through placement, with its scan chains
 make tile-final        # the tile through the clock trees and routing to GDS
 make tile-views        # the routed tile's LEF and Liberty, one corner a session
-make top-final         # the top to GDS, on the routed tile's views
+make tile-eco          # the hold ECO on the routed tile, the tile's final database
+make tile-eco-views    # the ECO tile's LEF and Liberty, one corner a session
+make top-final         # the top to GDS, on the ECO tile's views
 make signoff           # both levels from the sources, sign-off and own checks
 make handoff           # GDS, netlist, SPEF, LEF, Liberty and SDC in build/handoff
 make own-cases         # the own checks on their bad inputs
