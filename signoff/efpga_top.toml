@@ -46,6 +46,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the project's scan script after placement"
 
+# CROSSINGS
+# ring_clk is asynchronous to fab_clk. Commands cross in a four-word FIFO
+# with Gray pointers, and status and checker flags cross in two-flop
+# synchronizers.
+[[crossing]]
+scheme = "other"
+from = ["u_config_controller.u_command_fifo.g_entry[*].data_q", "u_config_controller.u_command_fifo.write_gray_q", "u_config_controller.u_command_fifo.write_binary_q[1]", "u_config_controller.u_flag_sync.stage2_q[4]"]
+to = ["scan_out"]
+reason = "these ring domain flops end scan chains, and scan_out is read only in shift, where the ring domain takes scan_clk_3 with the rest of the chain; in the other modes the port carries no function and keeps its delay against fab_clk only so that it is not unconstrained"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_controller.u_command_fifo.read_gray_q", "u_config_controller.u_command_fifo.write_gray_q", "u_config_controller.u_frame_engine.status", "u_io_band.flag_q"]
+reason = "the command FIFO's Gray read and write pointers and the frame engine's status and checker flags each enter a two-flop synchronizer in the other clock's domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_controller.u_command_fifo.g_entry[*].data_q"]
+reason = "FIFO words are held while the synchronized write pointer shows them, and the frame engine reads a word only then"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n", "ring_rst_n"]
+reason = "each reset input enters its own reset synchronizers in each clock domain, and both together the power-on synchronizer"
+
 # HARDENED TILE
 [[macro]]
 name = "efpga_tile"

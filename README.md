@@ -35,16 +35,26 @@ views only in the hold needed at `scan_in`.
 |---|---|---|
 | lock, size, structure, placement, parasitics, corners | PASS | PASS |
 | equivalence | PASS | FAIL, the 16 tile `scan_in` pins that the top's stitch drives |
-| rtl, routing, electrical, clocks, sdc | PASS | see the run's record |
+| routing, sdc, constrained, exceptions | PASS (constrained and exceptions open, tool rows) | PASS |
+| rtl | PASS | FAIL, the same 16 tile `scan_in` pins |
+| clocks | PASS | FAIL, clock slew up to 121.2 ps at TT at 380 register pins behind the balance buffers |
 | grid | PASS | PASS |
-| crossings | PASS | see the run's record |
+| crossings | PASS | PASS |
 | slack | FAIL, setup -142.1 ps in func and config at SS (559 endpoints); hold met in every mode | FAIL, setup -158.4 ps (func), -43.9 ps (shift); hold -95.5 ps (shift), -8.8 ps (func, FF) |
 | electrical | PASS | FAIL, 83 pins over the slew limit at SS |
-| DRC, LVS | PASS | see the run's record |
+| LVS | PASS | PASS |
+| DRC | PASS | not finished at this commit |
 | power and IR | not measured yet (see open items) | not measured yet |
 | gate simulation | not run on the final netlists | not run |
-| constrained, exceptions | open (tool rows) | see the run's record |
+| levels | | FAIL, the tile has no passing whole run |
 | design, bench, coverage, mutants | PASS in CI on the frozen RTL | PASS in CI on the frozen RTL |
+
+The checks ran in groups, each with its own `--out`: for the tile
+`--only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions`
+and `--only drc,lvs` on the ECO database; for the top the same groups and
+`levels` with `-D top_variant=spread`, then `crossings` again once its
+entries were written. The tile's grid and crossings failed in that run only
+on pending rows that no longer matched anything, and those rows are gone.
 
 ## Targets
 
