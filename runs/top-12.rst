@@ -68,6 +68,50 @@ pass   markers   minutes
 
 In top-11 the first pass left 30,855 and the second 25,726 at 80%. The
 final report, fill and GDS followed without error. The top has 25,486
-cells (fill, decap and taps aside) with 3,331.0 um2, 1,892 hold buffers and
+cells (fill, decap and taps aside) with 3,331.0 um2, 2,445 hold buffers (5.33% of the cell area, counted by the physical target script) and
 1,771 balance buffers. The flow's own drop estimate, which uses no
 workload, reads 1.58 mV worst on VDD and 1.36 mV on VSS.
+
+Sign-off
+--------
+
+``signoff run signoff/efpga_top.toml -D top_variant=spread`` in groups, each
+with its own ``--out`` (``top_lt``, ``top_decks``, ``top_crossings``):
+
+=============  =======  ==============================================================
+check          verdict  figure or cause
+=============  =======  ==============================================================
+lock, size,    PASS
+structure,
+placement,
+macros, grid,
+routing,
+parasitics,
+corners, sdc,
+constrained,
+exceptions
+LVS            PASS     metal and vias traced to the cells' pins and the tile's
+crossings      PASS     after the top's crossing entries were written (the first
+                        group found 235 unlisted in func)
+equiv, rtl     FAIL     16 tile ``scan_in`` pins differ, as the top's stitch drives
+                        them
+slack          FAIL     setup -158.4 ps func SS (29 endpoints, lane clock gate
+                        enables), -43.9 ps shift SS; hold -95.5 ps shift SS, -8.8 ps
+                        func FF, from a tile's ``scan_out`` into a lane flop
+electrical     FAIL     83 pins over the slew limit at SS, worst 1.603 ns
+clocks         FAIL     clock slew up to 121.2 ps at TT at 380 register pins behind
+                        the BUFx2 balance buffers
+levels         FAIL     the tile has no passing whole run
+=============  =======  ==============================================================
+
+Own checks on the routed top: scan check PASS (16 chains of 2,887 to 2,890
+flops, 0.10% apart), the shift simulation through all 16 chains PASS
+(2,098 bits over 3,018 cycles, no error), physical targets PASS (SLVT 1.7%,
+hold buffers 5.33% of the cell area), flat timing FAIL (see the pending row
+``flat_timing``). The scan check first failed on the top, because it followed
+``scan_en`` through at most 32 buffers and the top's repeater chain is
+longer; the limit is now 256. Worst paths, the chains and the other
+summaries are in ``runs/top-12-reports.txt``.
+
+Not run: DRC of the top (started, see README for its state), power and IR of
+either workload, gate simulation.

@@ -78,7 +78,7 @@ on pending rows that no longer matched anything, and those rows are gone.
 | flops per phase in a tile | within 1% | 1,312 / 1,323 / 1,317 / 1,317 | tile-12 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 | tile 26/30 and 20/20, top 28/30 and 19/20 | sign-off mutants |
-| shift simulation through every chain | passes on the final netlist | see open items | |
+| shift simulation through every chain | passes on the final netlist | PASS: all 16 chains of the routed top with the ECO tile's netlist, 2,098 bits over 3,018 cycles, no error (`scripts/shift_sim.sh`) | top-12 |
 
 ## RTL freeze
 
@@ -107,6 +107,12 @@ Each stands in `signoff/pending` with its figure.
 - **Top equivalence** (row `efpga_top:equiv:macros`): the tile `scan_in`
   pins driven by the top's stitch are not covered by the `[[inserted]]`
   entry.
+- **Flat timing** (row `flat_timing`): on the routed top with the ECO
+  tile's netlist, func at SS misses setup by 530.0 ps inside the tiles, on
+  bypassed track routes from another tile into a flop bank that the flat
+  session times as single-cycle because it reads the top's SDC alone; the
+  top's own paths miss as in sign-off. Hold misses by 31.5 ps at FF in func
+  and 38.6 ps in shift at the top. Excerpts are in `runs/top-12-reports.txt`.
 - **Power and IR** (row `efpga_tile:ir:*`): sign-off's workload simulation
   of the tile's final netlist did not build within its time-out with one or
   two compile jobs, and a later build was stopped for memory beside the top's
