@@ -90,7 +90,7 @@ parasitics,
 corners, sdc,
 constrained,
 exceptions
-LVS            PASS     metal and vias traced to the cells' pins and the tile's
+LVS            PASS     metal and vias traced to the cells' pins and the tile's pins
 crossings      PASS     after the top's crossing entries were written (the first
                         group found 235 unlisted in func)
 equiv, rtl     FAIL     16 tile ``scan_in`` pins differ, as the top's stitch drives
