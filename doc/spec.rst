@@ -19,7 +19,11 @@ the interface description, "Fabric interface". This document gives the
 structure, the clocks, the timing plan and the floorplan.
 
 The RTL is frozen at commit 58cea05. A later change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One change has followed: the top's
+configuration lanes register ``cfg_shift`` once per clock-gate group, because
+the routed top (top-12) missed setup by 158.4 ps in func at SS at the lane
+clock gate enables, all fed by one register through a chain of seven
+repeaters across the die. The tile's netlist is the same as before it.
 
 Levels
 ======
@@ -307,7 +311,12 @@ The top's own configuration has 3,264 bits in this order: spine rows 0 to 3
 re-drive, 2 bits a field in index order), then the input blocks (3 bits each, ``3 i + 0``
 generator select, ``+ 1`` start value, ``+ 2`` toggle enable) and then the 64
 checker enables. It is loaded through 32 lanes of 102 bits in the same way as
-a tile, selected by bit 8 of the load mask.
+a tile, selected by bit 8 of the load mask. The top's lanes span the die, so
+each of their 128 clock-gate groups registers ``cfg_shift`` in a copy of its
+own beside its gate (parameter ``SHIFT_PER_GROUP``), where a tile's groups
+share one register. Every copy loads the same input on the same ``fab_clk``
+edge, so the lanes shift exactly as with one register. The copies count as
+phase 0 flops in the phase assignment.
 
 Configuration controller
 ------------------------

@@ -3,7 +3,11 @@ module efpga_config_lanes #(
   parameter       BITS         = 5012,
   parameter       PHASE0_FLOPS = 224,
   parameter       PHASE3_FLOPS = 0,
-  parameter [3:0] PHASE_ENABLE = 4'b1111
+  parameter [3:0] PHASE_ENABLE = 4'b1111,
+  // 0: one cfg_shift register drives every group's clock gate. 1: each
+  // group has its own copy beside its gate, for lanes spread over a die,
+  // where one register's enable net cannot reach every gate in a cycle.
+  parameter       SHIFT_PER_GROUP = 0
 ) (
   input  [3:0]      clk_phase,
   input             test_mode,
@@ -16,7 +20,8 @@ module efpga_config_lanes #(
   localparam integer GROUP_BITS = 32;
   localparam integer LANE_GROUPS = (LANE_BITS + GROUP_BITS - 1) / GROUP_BITS;
   localparam integer GROUPS = 32 * LANE_GROUPS;
-  localparam integer INPUT_FLOPS = 33;   // cfg_data_q and cfg_shift_q
+  // cfg_data_q and the cfg_shift register, or its copy in every group
+  localparam integer INPUT_FLOPS = SHIFT_PER_GROUP ? 32 + GROUPS : 33;
 
   genvar lane;
   genvar group;
@@ -131,9 +136,26 @@ module efpga_config_lanes #(
         wire            gated_clk;
         reg  [SIZE-1:0] lane_q;
 
+        // The copies load the same input on the same edge as the shared
+        // register, so every gate sees the same enable in every cycle. The
+        // keep attribute stops synthesis from merging them back into one.
+        wire group_shift;
+
+        if (SHIFT_PER_GROUP) begin : g_shift
+          reg shift_q;
+
+          (* keep *)
+          always @(posedge clk_phase[0])
+            shift_q <= cfg_shift;
+
+          assign group_shift = shift_q;
+        end else begin : g_shared
+          assign group_shift = cfg_shift_q;
+        end
+
         efpga_clock_gate u_clock_gate (
           .clk         (clk_phase[PHASE]),
-          .enable      (cfg_shift_q),
+          .enable      (group_shift),
           .test_enable (test_mode),
           .gated_clk   (gated_clk)
         );

@@ -93,7 +93,8 @@ module efpga_top (
     .BITS         (3264),
     .PHASE0_FLOPS (322),            // I/O band
     .PHASE3_FLOPS (437),            // controller and ring, reset synchronizers left out
-    .PHASE_ENABLE (4'b1001)
+    .PHASE_ENABLE (4'b1001),
+    .SHIFT_PER_GROUP (1)            // the lanes span the die
   ) u_config_lanes (
     .clk_phase   ({phase_3_clk, 1'b0, 1'b0, phase_0_clk}),
     .test_mode   (test_mode),
