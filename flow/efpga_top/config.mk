@@ -75,7 +75,9 @@ export POST_GLOBAL_PLACE_TCL = flow/scan/stitch.tcl
 # fab_clk reaches the eight tiles' pins straight and the top's flops through
 # the phase muxes. The trees use LVT buffers of drive 4 to 12. In the hook,
 # once the SDC has been read against the built tree, the early registers are
-# balanced with BUFx2 and timing is repaired.
+# balanced with BUFx4, at most eight registers each, the slew
+# of every non-clock net is repaired (the tree's gate clones add loads), and
+# timing is repaired.
 export LAYER_PARASITICS_FILE = flow/efpga_top/layer_rc.tcl
 
 # The routed tile's views time its inside with its own tree, and the tree
@@ -89,7 +91,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   $(if $(filter 0,$(TILE_CLOCK_INSERTION)),-no_insertion_delay)
 export PRE_CTS_TCL = flow/efpga_top/cts_regions.tcl
 export CLOCK_BALANCE_TCL = flow/efpga_top/cts_balance.tcl
-export CLOCK_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_FANOUT = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/efpga_top/cts_repair.tcl
 export TOP_FLOW_SDC ?= constraints/efpga_top/flow.sdc

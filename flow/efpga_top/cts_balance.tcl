@@ -31,8 +31,17 @@ proc balance_early_registers {clock corner early round {keep {}}} {
     }
   }
 
+  # A buffer drives at most CLOCK_BALANCE_FANOUT registers: with up to 14
+  # behind one BUFx2, top-12's clock slew reached 121 ps at TT.
+  set fanout $::env(CLOCK_BALANCE_FANOUT)
   set count 0
+  set groups {}
   dict for {name iterms} $early_by_net {
+    for {set first 0} {$first < [llength $iterms]} {incr first $fanout} {
+      lappend groups [lrange $iterms $first [expr {$first + $fanout - 1}]]
+    }
+  }
+  foreach iterms $groups {
     set net [[lindex $iterms 0] getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {

@@ -7,6 +7,12 @@ set_propagated_clock [all_clocks]
 source $::env(CLOCK_BALANCE_TCL)
 estimate_parasitics -placement
 
+# Top-12 ended with 83 pins over the slew limit, the worst at the test
+# enable of a lane clock gate that the tree had cloned, after the last
+# design repair at placement.
+repair_design
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
