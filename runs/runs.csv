@@ -33,6 +33,6 @@ top-11,top,global route,-168.1,-6821,-117.7,0,,3369,25820,eb4deb2
 top-11,top,detailed route (stopped in the second pass),,,,0,25726,3369,25820,eb4deb2
 top-12,top,global route (regions lifted before legalisation),-90.9,-2009,-106.7,0,,3331,25486,eb4deb2
 top-12,top,final (sign-off timing),-158.4,-2515,-95.5,0,0,3331,25486,eb4deb2
-tile-15,tile,clean rebuild to the ECO (detailed route 7 passes),,,,0,0,4247,31099,f2da2ab
+tile-15,tile,clean rebuild to the ECO (detailed route 7 passes),,,,0,0,,,f2da2ab
 top-13,top,clock tree (cfg_shift per group; BUFx4 balance; slew repair),0.2,0,-108.7,,,,,4a0c159
 top-13,top,global route,,,,0,,,,4a0c159

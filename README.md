@@ -22,6 +22,14 @@ layout. `signoff run` has run on both final databases, check group by
 check group as listed below, and fails at both levels. Every miss stands in
 `signoff/pending`. The routed top is in `doc/top_routed.png`.
 
+Since those runs the tile was rebuilt from a clean build folder at commit
+f2da2ab (tile-15, `runs/tile-15.rst`); it repeats tile-12 and tile-14 up to
+detailed routing, which ended clean in seven passes instead of five. The top's
+RTL and flow changed after top-12 (commits 4a0c159 and f29fdd5, see RTL
+freeze and `runs/top-13.rst`); top-13 reached global routing with no
+overflow and had not finished detailed routing at this commit, so every top
+figure below is still top-12's, made by the flow of commit eb4deb2.
+
 Figures below come from the runs named in `runs/runs.csv` and
 `runs/*.rst`. The tile's layout figures come from tile-12 and tile-14, the
 top's from top-12, all on the frozen RTL. Top-12 ran the committed flow's
@@ -88,6 +96,15 @@ simulation from a random start found it high during shift.
 Coverage is on in CI from here. A later change to the RTL needs a reason
 from a report, a review or a failing test, and names it in its commit.
 
+One change has followed (commit 4a0c159): the top's configuration lanes
+register `cfg_shift` in a copy beside each of their 128 clock-gate groups
+(parameter `SHIFT_PER_GROUP`), because top-12's sign-off missed setup by
+158.4 ps in func at SS at the lane clock gate enables, all fed by one
+register through seven repeaters across the die. The tile keeps one
+register, and its synthesized netlist is unchanged apart from source line
+attributes. The RTL bench passes all nine runs on it; CI's sign-off groups
+run on it at this commit.
+
 ## Open items
 
 Each stands in `signoff/pending` with its figure.
@@ -103,7 +120,12 @@ Each stands in `signoff/pending` with its figure.
   gate enables and in shift into track inputs; shift hold from each tile's
   `scan_out` into the first lane flop of a chain's tail, which hold repair
   after the tree could not mend; 83 pins over the slew limit. A hold and
-  slew ECO on the routed top, as on the tile, comes next.
+  slew ECO on the routed top, as on the tile, comes next. Top-13 carries
+  three fixes (the `cfg_shift` copies, BUFx4 balance buffers at most eight
+  registers each, slew repair after the tree); after its tree, setup met on
+  placement parasitics and hold stayed at -108.7 ps on the `scan_out`
+  class, which the ECO or a lockup latch at each tile's `scan_out` must
+  mend.
 - **Top equivalence** (row `efpga_top:equiv:macros`): the tile `scan_in`
   pins driven by the top's stitch are not covered by the `[[inserted]]`
   entry.
