@@ -36,3 +36,4 @@ top-12,top,final (sign-off timing),-158.4,-2515,-95.5,0,0,3331,25486,eb4deb2
 tile-15,tile,clean rebuild to the ECO (detailed route 7 passes),,,,0,0,,,f2da2ab
 top-13,top,clock tree (cfg_shift per group; BUFx4 balance; slew repair),0.2,0,-108.7,,,,,4a0c159
 top-13,top,global route,,,,0,,,,4a0c159
+top-13,top,detailed route and GDS (7 passes),,,,0,0,,,4a0c159

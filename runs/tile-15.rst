@@ -32,7 +32,11 @@ the tile-12 and tile-14 logs line for line in these figures. The third
 detailed-route pass left 827 markers where tile-12 left 828, so the wires
 differ a little from tile-12's. Sign-off was not run again on this
 database at this commit, except its power and IR check on the virus
-workload, which had not ended when this record was written.
+workload (``-D workload=virus --only power,ir -j 4``, 79 minutes): power
+PASS, 10.98 mW at TT over the run's 6.65 us of virus; IR PASS, static drop
+0.286% (2.0 mV) on VDD and 0.249% (1.74 mV) on VSS against the tile's
+0.6%. Its one failed item was the pending row ``efpga_tile:ir:*``, under
+which nothing failed any more; the row is removed.
 
 The top's RTL change after it (the top's lanes register ``cfg_shift`` per
 group, parameter ``SHIFT_PER_GROUP`` = 0 in the tile) leaves the tile's

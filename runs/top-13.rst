@@ -53,6 +53,7 @@ No overflow, 336,498 um of wire (top-12: 310,139 um):
    M5             1021564        100595            9.85%             0 /  0 /  0
    Total          6159220        524337            8.51%             0 /  0 /  0
 
-Detailed routing started at 14:10 and had not ended when this record was
-written. Sign-off has not run on this top; the top's sign-off figures in
-the README stay those of top-12.
+Detailed routing ran from 14:10 to 15:03 on eight threads and ended clean
+in seven passes (markers 8,229, 1,007, 602, 7, 1, 1, 0); the finish step
+wrote the GDS at 15:07. Sign-off has not run on this top; the top's
+sign-off figures in the README stay those of top-12.

@@ -26,8 +26,8 @@ Since those runs the tile was rebuilt from a clean build folder at commit
 f2da2ab (tile-15, `runs/tile-15.rst`); it repeats tile-12 and tile-14 up to
 detailed routing, which ended clean in seven passes instead of five. The top's
 RTL and flow changed after top-12 (commits 4a0c159 and f29fdd5, see RTL
-freeze and `runs/top-13.rst`); top-13 reached global routing with no
-overflow and had not finished detailed routing at this commit, so every top
+freeze and `runs/top-13.rst`); top-13 routed clean (seven passes, 8,229 markers after the first) and
+wrote its GDS, but has no sign-off run at this commit, so every top
 figure below is still top-12's, made by the flow of commit eb4deb2.
 
 Figures below come from the runs named in `runs/runs.csv` and
@@ -52,7 +52,7 @@ views only in the hold needed at `scan_in`.
 | electrical | PASS | FAIL, 83 pins over the slew limit at SS |
 | LVS | PASS | PASS |
 | DRC | PASS | not finished at this commit |
-| power and IR | not measured yet (see open items) | not measured yet |
+| power and IR | virus workload (tile-15): power PASS, 10.98 mW at TT; IR PASS, 0.29% on VDD (2.0 mV) and 0.25% on VSS (1.74 mV) against 0.6%; the shift workload not run | not measured yet |
 | gate simulation | not run on the final netlists | not run |
 | levels | | FAIL, the tile has no passing whole run |
 | design, bench, coverage, mutants | PASS in CI on the frozen RTL | PASS in CI on the frozen RTL |
@@ -81,7 +81,7 @@ on pending rows that no longer matched anything, and those rows are gone.
 | channels between tiles | at most 10 um | 3.510 um | top-07 |
 | SLVT share | at most 28% of cells | 10.7% of the routed tile | tile-12 |
 | hold buffers | under 8% of cell area | 1.64% of the routed tile-12 (955 buffers), and 8 more in the ECO (tile-14) | tile-12, tile-14 |
-| static IR drop | 3% per rail, shared between the levels | not measured by sign-off at either level; the flow's own estimate without a workload is 1.36 mV (tile) and 1.58 mV (top) | tile-14, top-12 |
+| static IR drop | 3% per rail, shared between the levels | tile, virus workload: 0.29% VDD, 0.25% VSS (sign-off, tile's share 0.6%); the top and the shift workload not measured | tile-15 |
 | scan chains | 16, balanced within 5% | tile chains 2,634 and 2,635 flops with six lockup latches; top chains 2,887 to 2,890 (0.10%), scan check PASS at both levels | tile-14, top-12 |
 | flops per phase in a tile | within 1% | 1,312 / 1,323 / 1,317 / 1,317 | tile-12 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
@@ -135,10 +135,10 @@ Each stands in `signoff/pending` with its figure.
   session times as single-cycle because it reads the top's SDC alone; the
   top's own paths miss as in sign-off. Hold misses by 31.5 ps at FF in func
   and 38.6 ps in shift at the top. Excerpts are in `runs/top-12-reports.txt`.
-- **Power and IR** (row `efpga_tile:ir:*`): sign-off's workload simulation
-  of the tile's final netlist did not build within its time-out with one or
-  two compile jobs, and a later build was stopped for memory beside the top's
-  detailed route. The sign-off configurations now triple every time-out.
+- **Power and IR**: the tile passes on the virus workload (tile-15,
+  `signoff run signoff/efpga_tile.toml -D workload=virus --only power,ir`,
+  79 minutes with four jobs); its row is gone. The tile's shift workload and
+  both workloads at the top have not run.
 - **Gate simulation** (row `efpga_tile:gatesim:*`): not rerun on the final
   netlists.
 - **Segments** (row `segments`): the hop meets its 100 ps (89.9 ps), and
