@@ -110,6 +110,16 @@ flat-timing-case: own-case-inputs
 	  sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(OWN_CASES)/flat_timing_missing.log 2>&1; \
 	  status=$$?; tail -1 $(OWN_CASES)/flat_timing_missing.log; \
 	  test $$status -ne 0 && grep -q '^FLAT TIMING FAIL: .*missing.spef is missing' $(OWN_CASES)/flat_timing_missing.log
-	@echo "flat-timing-case: fails on tests/cases/flat_slow_track.tcl and without a SPEF file as it must"
+	rm -rf $(OWN_CASES)/no_bound && mkdir -p $(OWN_CASES)/no_bound/flow/efpga_tile $(OWN_CASES)/no_bound/flow/efpga_top
+	cp -r scripts constraints $(OWN_CASES)/no_bound/
+	cp flow/efpga_tile/config.mk $(OWN_CASES)/no_bound/flow/efpga_tile/
+	cp flow/efpga_top/config.mk $(OWN_CASES)/no_bound/flow/efpga_top/
+	sed -i 's/-to \$$cluster_flops$$/-to $$track_flops/' $(OWN_CASES)/no_bound/constraints/efpga_tile/segments.sdc
+	cd $(OWN_CASES)/no_bound && FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func FLAT_CORNER=FF FLAT_NO_SPEF=1 \
+	  FLAT_TOP_NETLIST=../top_place.v FLAT_TILE_NETLIST=../flat_slow_track.v \
+	  sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > ../flat_timing_no_bound.log 2>&1; \
+	  status=$$?; tail -1 ../flat_timing_no_bound.log; \
+	  test $$status -ne 0 && grep -q '^FLAT TIMING FAIL: .*no bound from trk_in to the flop banks' ../flat_timing_no_bound.log
+	@echo "flat-timing-case: fails on tests/cases/flat_slow_track.tcl, without a SPEF file and without the tile's bypass bound as it must"
 
 own-cases: cluster-path-case physical-targets-case flat-timing-case

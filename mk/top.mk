@@ -42,6 +42,24 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha | $(TOP_RESULTS)/5_route.odb
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
+# TOP ECO
+# Hold that the flow's repair left is mended on the routed database, as on
+# the tile: buffers in front of each endpoint that misses hold under the
+# flow SDC (all five clocks, test controls free), then the changed nets
+# routed again. Sign-off reads it with -D top_variant=eco.
+TOP_VARIANTS = $(TOP_WORK)/results/asap7/efpga_top
+top_orfs_variant = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(TOP_ORFS)) \
+	ECO_SOURCE=$(abspath $(TOP_RESULTS))
+
+$(TOP_VARIANTS)/eco/6_final.gds: $(TOP_RESULTS)/6_final.gds flow/common/eco_hold.tcl
+	mkdir -p $(@D)
+	$(call top_orfs_variant,eco) ECO_SDC=$(TOP_SDC) ECO_HOLD_BUFFERS=12 run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call top_orfs_variant,eco) do-6_report do-gds
+
+top-eco: $(TOP_VARIANTS)/eco/6_final.gds
+
+.PHONY: top-eco
+
 # ROUTED PICTURE
 doc/top_routed.png: $(TOP_RESULTS)/6_final.gds flow/efpga_top/placement_picture.py
 	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$@ openroad -python -no_splash -exit flow/efpga_top/placement_picture.py

@@ -37,3 +37,6 @@ tile-15,tile,clean rebuild to the ECO (detailed route 7 passes),,,,0,0,,,f2da2ab
 top-13,top,clock tree (cfg_shift per group; BUFx4 balance; slew repair),0.2,0,-108.7,,,,,4a0c159
 top-13,top,global route,,,,0,,,,4a0c159
 top-13,top,detailed route and GDS (7 passes),,,,0,0,,,4a0c159
+tile-16,tile,clean rebuild to the ECO views (views without driving cells),,,,0,0,,,uncommitted
+top-14,top,clock tree (fixed balance target; buffer chains; hold endpoints),0.0,0,10.0,,,,,uncommitted
+top-14,top,global route,,,,0,,,,uncommitted

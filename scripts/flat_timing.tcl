@@ -61,6 +61,14 @@ set top_netlist [require_file [require_env FLAT_TOP_NETLIST]]
 set tile_netlist [require_file [require_env FLAT_TILE_NETLIST]]
 set platform [require_env FLOW_HOME]/platforms/asap7
 set top_sdc [require_file constraints/efpga_top/$mode.sdc]
+
+# The tile's bound on a bypassed track input that ends in a flop bank, read from the tile's own constraints.
+set handle [open [require_file constraints/efpga_tile/segments.sdc]]
+set tile_segments [read $handle]
+close $handle
+if {![regexp {set_max_delay \[expr \{(\d+) \+ \$spine_offset\}\] -from \[get_ports trk_in\*\] -to \$cluster_flops} $tile_segments -> bypass_bound]} {
+  fail_now "constraints/efpga_tile/segments.sdc has no bound from trk_in to the flop banks"
+}
 set report_file build/own/flat_${mode}_$corner.rpt
 if {[info exists ::env(FLAT_REPORT)]} { set report_file $::env(FLAT_REPORT) }
 
@@ -181,6 +189,24 @@ if {$mode in {func config}} {
   if {[llength $tile_enable] != 8} { fail_now "[llength $tile_enable] route_en pins on the tiles, not 8" }
   suppress_msg 1551
   set_max_delay 1078 -ignore_clock_latency -through $tile_enable -to $cut_enable
+}
+
+# BYPASSED TRACK ROUTES
+# A bypassed track input that ends in a flop bank is bounded in each tile's own constraints, from the launching edge
+# through the port's input delay to the flop, and not timed as single-cycle, because the bitstream registers such a
+# route at the receiving tile's track input register (Tile constraints, spine into a flop). The tile's views leave
+# these paths out. The flat session carries the same bound from the launching register, through each tile's trk_in
+# pins, to its flop banks, with both clock latencies in the path as the tile's own bound has them.
+if {$mode in {func config}} {
+  set bank_flops {}
+  foreach tile $tiles {
+    current_instance $tile
+    lappend bank_flops {*}[get_cells -quiet -of_objects [get_pins -quiet -hierarchical *u_flop_bank?*/CLK]]
+    current_instance
+  }
+  if {![llength $bank_flops]} { fail_now "no flop bank flops match *u_flop_bank?*/CLK in the tiles" }
+  set_max_delay $bypass_bound -through [get_pins u_tile_*/trk_in*] -to $bank_flops
+  note "bypassed track routes: $bypass_bound ps from the launching edge to [llength $bank_flops] flop bank flops through the tiles' trk_in pins"
 }
 
 if {!$ideal_clocks} {

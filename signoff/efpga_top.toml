@@ -46,6 +46,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the project's scan script after placement"
 
+[[inserted]]
+hold = { "u_tile_*/scan_in*" = 0 }
+stage = "layout"
+reason = "the top's scan script drives each tile's scan_in from the last flop of its chain's head, where the RTL takes it from the top's scan_in port; the tiles' scan inputs are read only in shift, so the functional comparison holds them at 0"
+
 # CROSSINGS
 # ring_clk is asynchronous to fab_clk. Commands cross in a four-word FIFO
 # with Gray pointers, and status and checker flags cross in two-flop

@@ -89,8 +89,13 @@ if {$repair} {
   }
   set misses [lsort -unique $misses]
   utl::info FLW 988 "ECO: [llength $misses] endpoints miss hold."
+  # At most ECO_HOLD_BUFFERS buffers an endpoint (4 unless given).
+  set most 4
+  if {[info exists ::env(ECO_HOLD_BUFFERS)]} {
+    set most $::env(ECO_HOLD_BUFFERS)
+  }
   foreach pin $misses {
-    for {set count 0} {$count < 4} {incr count} {
+    for {set count 0} {$count < $most} {incr count} {
       set slack [get_property [get_pins $pin] slack_min]
       utl::info FLW 987 "ECO: hold slack [format %.1f $slack] at $pin"
       if {$slack >= $margin} {

@@ -1,8 +1,10 @@
 # TILE VIEWS
 # One session writes one corner, because with several corners loaded every
-# view gets the slow clock-to-output. The input drivers are set ideal, so that
-# the views leave out the driving cell that the top brings with its own
-# buffers.
+# view gets the slow clock-to-output. The views are written without the
+# SDC's driving cells: the top brings its own buffers, and set_drive 0 does
+# not remove a driving cell once set, so a driving cell on a clock input
+# would be counted into every clock-to-output arc and make the top's hold
+# at the tile's outputs look better than it is.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables generate_abstract
 
@@ -14,7 +16,11 @@ set views $::env(RESULTS_DIR)
 if {[info exists ::env(VIEWS_DIR)]} {
   set views $::env(VIEWS_DIR)
 }
+rename set_driving_cell ::views_set_driving_cell
+proc set_driving_cell {args} {}
 load_design $stage.odb $stage.sdc
+rename set_driving_cell {}
+rename ::views_set_driving_cell set_driving_cell
 
 if {$stage eq "6_final"} {
   read_spef $::env(RESULTS_DIR)/6_final.spef

@@ -93,10 +93,14 @@ export PRE_CTS_TCL = flow/efpga_top/cts_regions.tcl
 export CLOCK_BALANCE_TCL = flow/efpga_top/cts_balance.tcl
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_FANOUT = 8
+export CLOCK_BALANCE_STEP = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/efpga_top/cts_repair.tcl
 export TOP_FLOW_SDC ?= constraints/efpga_top/flow.sdc
 export HOLD_SLACK_MARGIN = 10
+export CLOCK_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export CLOCK_HOLD_BUFFERS = 16
+export CLOCK_HOLD_SETUP_KEEP = 50
 
 # GLOBAL ROUTE
 # The floorplan stores the platform's layer settings, so the top's own are

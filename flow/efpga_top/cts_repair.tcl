@@ -14,5 +14,39 @@ repair_design
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# HOLD LEFT BY REPAIR
+# In top-13 hold repair stopped at -108.7 ps (RSZ-0064) on the first lane
+# flop of chain tails, whose clock comes about 0.5 ns after the clock pin of
+# the tile whose scan_out feeds it. Each endpoint still under the margin
+# gets buffers in front of it, one at a time, while its setup slack stays
+# above CLOCK_HOLD_SETUP_KEEP ps, at most CLOCK_HOLD_BUFFERS of them.
+# Slack and its limits are in the SDC's unit, ps.
+set margin $::env(HOLD_SLACK_MARGIN)
+set keep $::env(CLOCK_HOLD_SETUP_KEEP)
+set misses {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+  lappend misses [get_full_name [get_property $path_end endpoint]]
+}
+set misses [lsort -unique $misses]
+utl::info FLW 993 "[llength $misses] endpoints under the hold margin after repair."
+set added 0
+foreach pin $misses {
+  for {set count 0} {$count < $::env(CLOCK_HOLD_BUFFERS)} {incr count} {
+    set hold [get_property [get_pins $pin] slack_min]
+    set setup [get_property [get_pins $pin] slack_max]
+    if {$hold >= $margin || $setup < $keep} {
+      break
+    }
+    insert_buffer -buffer_cell $::env(CLOCK_HOLD_BUFFER) -load_pins [get_pins $pin] \
+      -buffer_name hold_tail -net_name hold_tail_net
+    incr added
+  }
+  utl::info FLW 994 [format "hold %.1f ps, setup %.1f ps at %s after %d buffers" \
+    [get_property [get_pins $pin] slack_min] [get_property [get_pins $pin] slack_max] $pin $count]
+}
+utl::info FLW 995 "$added buffers added in front of hold endpoints."
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
 detailed_placement
 check_placement -verbose

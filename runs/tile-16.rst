@@ -1,0 +1,32 @@
+tile-16: the tile rebuilt again, views without the driving cell
+===============================================================
+
+The build folder was lost with the machine a second time, so the tile was
+rebuilt from the committed files with ``make tile-views tile-eco-views
+THREADS=8``, from 16:03 to 17:25 on eight threads. One input changed
+against tile-15: the views script (``flow/efpga_tile/abstract.tcl``) now
+reads the SDC without its ``set_driving_cell`` lines. ``set_drive 0``, which
+the script already gave, does not remove a driving cell once set (a small
+OpenSTA case showed the clock input's BUFx4 still in the path after it), so
+the views of tile-15 and before counted the driving cell on the clock inputs
+into every clock-to-output arc, which makes the top's hold at the tile's
+outputs look better than flat timing finds it.
+
+Everything before the views repeats tile-15 line for line in these figures:
+
+.. code-block:: text
+
+   [INFO FLW-0962] Scan flops on phases 0 to 3 of efpga_tile: 1312, 1323, 1317, 1317.
+   [INFO FLW-0964] chain 0 flops 2634 segments 656 L 661 L 659 L 658
+   [INFO FLW-0964] chain 1 flops 2635 segments 656 L 662 L 658 L 659
+   [INFO RSZ-0032] Inserted 955 hold buffers.
+   [INFO DRT-0199]   Number of violations = 8827.
+   [INFO DRT-0199]   Number of violations = 1146.
+   [INFO DRT-0199]   Number of violations = 827.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0988] ECO: 2 endpoints miss hold.
+   [INFO FLW-0983] ECO: 8 new or resized cells, 31091 locked.
+   [INFO FLW-0986] ECO: 883 routing markers, 0 of them on nets routed here.
