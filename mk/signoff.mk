@@ -16,6 +16,6 @@ handoff: tile-eco-views top-final
 	mkdir -p $(HANDOFF)/efpga_tile $(HANDOFF)/efpga_top
 	cp $(TILE_FINAL)/6_final.gds $(TILE_FINAL)/6_final.v $(TILE_FINAL)/6_final.spef $(HANDOFF)/efpga_tile/
 	cp $(TILE_VIEWS)/efpga_tile.lef $(TILE_VIEWS)/efpga_tile_*.lib $(HANDOFF)/efpga_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/efpga_top/
+	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(HANDOFF)/efpga_top/
 	cp -r constraints/efpga_tile $(HANDOFF)/efpga_tile/constraints
 	cp -r constraints/efpga_top $(HANDOFF)/efpga_top/constraints

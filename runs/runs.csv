@@ -37,6 +37,10 @@ tile-15,tile,clean rebuild to the ECO (detailed route 7 passes),,,,0,0,,,f2da2ab
 top-13,top,clock tree (cfg_shift per group; BUFx4 balance; slew repair),0.2,0,-108.7,,,,,4a0c159
 top-13,top,global route,,,,0,,,,4a0c159
 top-13,top,detailed route and GDS (7 passes),,,,0,0,,,4a0c159
-tile-16,tile,clean rebuild to the ECO views (views without driving cells),,,,0,0,,,uncommitted
-top-14,top,clock tree (fixed balance target; buffer chains; hold endpoints),0.0,0,10.0,,,,,uncommitted
-top-14,top,global route,,,,0,,,,uncommitted
+tile-16,tile,clean rebuild to the ECO views (views without driving cells),,,,0,0,,,3b6cf45
+top-14,top,clock tree (fixed balance target; buffer chains; hold endpoints),24,0,10.0,,,,,3b6cf45
+top-14,top,global route,,,,0,,,,3b6cf45
+tile-16,tile,sign-off on the ECO database,-142.1,-23600,6.3,0,0,4247.2,,3b6cf45
+top-14,top,detailed route and GDS (7 passes),,,,0,0,,,3b6cf45
+top-14,top,sign-off on the routed database,-12.6,-22.4,-6.6,0,0,3338.4,24562,3b6cf45
+top-14,top,ECO on the routed database (route not clean: 749 markers; failed),6.9,,0.2,,749,,,uncommitted

@@ -30,3 +30,30 @@ Everything before the views repeats tile-15 line for line in these figures:
    [INFO FLW-0988] ECO: 2 endpoints miss hold.
    [INFO FLW-0983] ECO: 8 new or resized cells, 31091 locked.
    [INFO FLW-0986] ECO: 883 routing markers, 0 of them on nets routed here.
+
+Sign-off on the ECO database
+----------------------------
+
+``signoff run signoff/efpga_tile.toml`` in groups, each with its own
+``--out``:
+
+.. code-block:: text
+
+   --only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels -j 4
+   PASS lock, placement, size, structure, equiv, grid, rtl, crossings, routing,
+        parasitics, electrical, corners, clocks, sdc
+   OPEN slack: setup -142.06 ps in func and config at SS, 559 of 13,272
+        endpoints, -23.6 ns in all (a switch-block cut output to a flop bank
+        flop); hold +6.3 ps
+   OPEN constrained: 1,179 loop arcs in func and config, 892 in shift and
+        capture (tool row, tried again)
+   OPEN exceptions: the cascade link bound matches no timed path (tool row,
+        tried again)
+   --only drc,lvs -j 3: lvs PASS (53 s), drc PASS (511 s)
+   -D workload=shift --only power,ir -j 4: power PASS 7.482 mW at TT
+        (activity of 100% of 101,657 pins); ir PASS, VDD 0.11671% (0.817 mV),
+        VSS 0.099714% (0.698 mV) against 0.6%
+   --only gatesim -j 2: not finished when the session's time ran out; the
+        runs that ended all passed (sweep on the synthesized and final
+        netlists from three random starts and from all ones, sweep_second
+        from one start on the synthesized netlist), about 14 minutes each

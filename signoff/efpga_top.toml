@@ -57,9 +57,9 @@ reason = "the top's scan script drives each tile's scan_in from the last flop of
 # synchronizers.
 [[crossing]]
 scheme = "other"
-from = ["u_config_controller.u_command_fifo.g_entry[*].data_q", "u_config_controller.u_command_fifo.write_gray_q", "u_config_controller.u_command_fifo.write_binary_q[1]", "u_config_controller.u_flag_sync.stage2_q[4]"]
+from = ["u_config_controller.u_command_fifo.g_entry[*].data_q", "u_config_controller.u_flag_sync.stage2_q[*]"]
 to = ["scan_out"]
-reason = "these ring domain flops end scan chains, and scan_out is read only in shift, where the ring domain takes scan_clk_3 with the rest of the chain; in the other modes the port carries no function and keeps its delay against fab_clk only so that it is not unconstrained"
+reason = "these ring domain flops end scan chains (which of them depends on the stitch's placement order), and scan_out is read only in shift, where the ring domain takes scan_clk_3 with the rest of the chain; in the other modes the port carries no function and keeps its delay against fab_clk only so that it is not unconstrained"
 
 [[crossing]]
 scheme = "synchroniser"

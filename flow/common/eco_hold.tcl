@@ -82,6 +82,72 @@ if {$repair} {
   # sign-off misses two endpoints), and each net it touches must be routed
   # again among fixed wires.
   global_route -start_incremental
+
+  # CLOCK BUFFERS NEAR THEIR LOADS
+  # With ECO_MOVE_PATTERN, each buffer whose name matches and whose farthest
+  # load lies more than ECO_MOVE_DISTANCE um away moves to the centre of its
+  # loads' bounding box; repeated so that a chain follows its last buffer.
+  # The moved cells are legalized with the new ones. Their nets keep the
+  # routed parasitics until they are routed again, so the repair below
+  # times them as they were.
+  set moved [dict create]
+  if {[info exists ::env(ECO_MOVE_PATTERN)]} {
+    set reach [expr {$::env(ECO_MOVE_DISTANCE) * [$block getDbUnitsPerMicron]}]
+    for {set pass 0} {$pass < 4} {incr pass} {
+      set count 0
+      foreach inst [$block getInsts] {
+        if {![string match $::env(ECO_MOVE_PATTERN) [$inst getName]]} {
+          continue
+        }
+        lassign [$inst getLocation] bx by
+        set xs {}
+        set ys {}
+        set far 0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+          if {[$iterm getInst] eq $inst} {
+            continue
+          }
+          lassign [[$iterm getInst] getLocation] x y
+          lappend xs $x
+          lappend ys $y
+          if {abs($x - $bx) + abs($y - $by) > $reach} {
+            set far 1
+          }
+        }
+        if {!$far} {
+          continue
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+        set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set moved [$inst getName] 1
+        incr count
+      }
+      if {$count == 0} {
+        break
+      }
+    }
+    utl::info FLW 978 "ECO: [dict size $moved] buffers moved next to their loads."
+  }
+
+  # SLEW AND SETUP
+  # A level whose routed database misses slew or setup by a little repairs
+  # them here, before the hold buffers: ECO_DESIGN_REPAIR=1 runs
+  # repair_design with ECO_SLEW_MARGIN percent of margin on slew and
+  # capacitance, and ECO_SETUP_REPAIR=1 runs repair_timing for setup with
+  # ECO_SETUP_MARGIN ps. Both are off unless given.
+  if {[info exists ::env(ECO_DESIGN_REPAIR)] && $::env(ECO_DESIGN_REPAIR)} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    report_worst_slack -max -digits 1
+  }
+  if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+    report_worst_slack -min -digits 1
+  }
+
   set margin $::env(HOLD_SLACK_MARGIN)
   set misses {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
@@ -89,7 +155,9 @@ if {$repair} {
   }
   set misses [lsort -unique $misses]
   utl::info FLW 988 "ECO: [llength $misses] endpoints miss hold."
-  # At most ECO_HOLD_BUFFERS buffers an endpoint (4 unless given).
+  # At most ECO_HOLD_BUFFERS buffers an endpoint (4 unless given). With
+  # ECO_HOLD_SETUP_KEEP, an endpoint gets no more buffers once its setup
+  # slack is under that many ps.
   set most 4
   if {[info exists ::env(ECO_HOLD_BUFFERS)]} {
     set most $::env(ECO_HOLD_BUFFERS)
@@ -99,6 +167,10 @@ if {$repair} {
       set slack [get_property [get_pins $pin] slack_min]
       utl::info FLW 987 "ECO: hold slack [format %.1f $slack] at $pin"
       if {$slack >= $margin} {
+        break
+      }
+      if {[info exists ::env(ECO_HOLD_SETUP_KEEP)] && [get_property [get_pins $pin] slack_max] < $::env(ECO_HOLD_SETUP_KEEP)} {
+        utl::info FLW 979 "ECO: setup slack [format %.1f [get_property [get_pins $pin] slack_max]] at $pin, no more buffers."
         break
       }
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold_net
@@ -114,7 +186,7 @@ if {$repair} {
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && ![dict exists $moved $name]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -185,12 +257,19 @@ if {$repair} {
   global_route -end_incremental
   set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 
+  # ECO_ROUTE_PASSES gives the router more passes (2 unless given): at the
+  # top, whose passes take minutes, the new wires are left clean there too.
+  set last_pass 1
+  if {[info exists ::env(ECO_ROUTE_PASSES)]} {
+    set last_pass [expr {$::env(ECO_ROUTE_PASSES) - 1}]
+  }
+
   # A pin whose access the old wires block stops the router with DRT-1231.
   # Its net loses its wires and the route starts again, at most three times.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $drc_report -droute_end_iter 1 -verbose 1
+      detailed_route -output_drc $drc_report -droute_end_iter $last_pass -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} {
