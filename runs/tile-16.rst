@@ -53,7 +53,7 @@ Sign-off on the ECO database
    -D workload=shift --only power,ir -j 4: power PASS 7.482 mW at TT
         (activity of 100% of 101,657 pins); ir PASS, VDD 0.11671% (0.817 mV),
         VSS 0.099714% (0.698 mV) against 0.6%
-   --only gatesim -j 2: not finished when the session's time ran out; the
+   --only gatesim -j 2: stopped unfinished to record these results; the
         runs that ended all passed (sweep on the synthesized and final
         netlists from three random starts and from all ones, sweep_second
         from one start on the synthesized netlist), about 14 minutes each

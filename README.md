@@ -131,7 +131,7 @@ Each stands in `signoff/pending` with its figure.
   virus workload once each tile's 10.98 mW is added. The worst nodes are
   the tiles' centres, where the tool takes a tile's whole current at one
   node.
-- **Flat timing** (row `flat_timing`): the session now carries the tile's
+- **Flat timing** (row `flat_timing`): the flat STA run now carries the tile's
   bound on bypassed track routes into the flop banks. On top-14 func at SS
   misses by 371.0 ps inside the tiles, on routes from one tile's
   configuration flop through three spine rows into another tile's flop bank;
