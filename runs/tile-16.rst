@@ -56,4 +56,4 @@ Sign-off on the ECO database
    --only gatesim -j 2: stopped unfinished to record these results; the
         runs that ended all passed (sweep on the synthesized and final
         netlists from three random starts and from all ones, sweep_second
-        from one start on the synthesized netlist), about 14 minutes each
+        from two starts on the synthesized netlist), about 14 minutes each

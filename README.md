@@ -141,7 +141,7 @@ Each stands in `signoff/pending` with its figure.
   `runs/top-14-reports.txt`.
 - **Gate simulation** (row `efpga_tile:gatesim:*`): on tile-16 every run
   that ended passed (the sweep run on both netlists from all four starts,
-  sweep_second from one), but the check had not finished; the top's has not
+  sweep_second from two starts), but the check was stopped unfinished; the top's has not
   run.
 - **Segments** (row `segments`): the hop meets its 100 ps (89.9 ps), and
   eight classes are over their budgets on the routed tile (tile-12).
