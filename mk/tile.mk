@@ -58,9 +58,13 @@ tile-views: $(TILE_VIEWS_ROUTED)/efpga_tile.lef
 
 # TILE ECO
 # Both variants start from the routed base database. connect only joins the
-# supply pins of the dont_touch track drivers. eco also repairs hold in the
-# functional mode, which times scan_in against fab_clk as sign-off does, and
-# routes the changed nets again. Each variant then runs the flow's final
+# supply pins of the dont_touch track drivers. eco moves the cells on the
+# paths that miss setup to SLVT (tile-16 missed by 142.1 ps on capture
+# segments of mostly LVT cells), repairs hold in the functional mode, which
+# times scan_in against fab_clk as sign-off does, and routes the changed nets
+# again. A larger drive for the cells still on failing paths (ECO_UPSIZE=1)
+# gained 1.0 ps for 61 cells in tile-17's first try, and their 146 nets left
+# 7 markers after the two route passes, so it is not used. Each variant then runs the flow's final
 # report and GDS steps.
 TILE_VARIANTS = $(TILE_WORK)/results/asap7/efpga_tile
 tile_orfs_variant = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(TILE_ORFS)) \
@@ -71,9 +75,10 @@ $(TILE_VARIANTS)/connect/6_final.gds: $(TILE_RESULTS)/6_final.gds flow/common/ec
 	$(call tile_orfs_variant,connect) ECO_REPAIR=0 run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call tile_orfs_variant,connect) do-6_report do-gds
 
-$(TILE_VARIANTS)/eco/6_final.gds: $(TILE_RESULTS)/6_final.gds flow/common/eco_hold.tcl
+$(TILE_VARIANTS)/eco/6_final.gds: $(TILE_RESULTS)/6_final.gds flow/common/eco_hold.tcl flow/common/eco_setup.tcl
 	mkdir -p $(@D)
-	$(call tile_orfs_variant,eco) ECO_SDC=constraints/efpga_tile/func.sdc run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call tile_orfs_variant,eco) ECO_SDC=constraints/efpga_tile/func.sdc ECO_VT_SWAP=1 ECO_VT_SHARE=25 \
+	  run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call tile_orfs_variant,eco) do-6_report do-gds
 
 # Views of the ECO tile, one corner per session as for the base tile.

@@ -61,7 +61,7 @@ TOP_VARIANTS = $(TOP_WORK)/results/asap7/efpga_top
 top_orfs_variant = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(TOP_ORFS)) \
 	ECO_SOURCE=$(abspath $(TOP_RESULTS))
 
-$(TOP_VARIANTS)/eco/6_final.gds: $(TOP_RESULTS)/6_final.gds flow/common/eco_hold.tcl
+$(TOP_VARIANTS)/eco/6_final.gds: $(TOP_RESULTS)/6_final.gds flow/common/eco_hold.tcl flow/common/eco_setup.tcl
 	mkdir -p $(@D)
 	$(call top_orfs_variant,eco) ECO_SDC=$(TOP_SDC) ECO_MOVE_PATTERN='clock_balance_*' ECO_MOVE_DISTANCE=10 ECO_DESIGN_REPAIR=1 ECO_SLEW_MARGIN=20 \
 	  ECO_SETUP_REPAIR=1 ECO_SETUP_MARGIN=5 ECO_HOLD_BUFFERS=12 ECO_HOLD_SETUP_KEEP=20 ECO_ROUTE_PASSES=7 run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco

@@ -109,5 +109,5 @@ output_ns = [0.0, 2.2]
 # inside the corner, VDD and VSS alternating), on the M9 straps under each
 # 16 um pad. Written by flow/efpga_top/bump_sources.py from the layout.
 [power]
-sources.VDD = [["M9", 25.61, 25.0], ["M9", 25.61, 125.0], ["M9", 25.61, 225.0], ["M9", 25.61, 325.0], ["M9", 25.61, 425.0], ["M9", 75.61, 75.0], ["M9", 75.61, 175.0], ["M9", 75.61, 275.0], ["M9", 75.61, 375.0], ["M9", 75.61, 475.0], ["M9", 125.61, 25.0], ["M9", 125.61, 125.0], ["M9", 125.61, 225.0], ["M9", 125.61, 325.0], ["M9", 125.61, 425.0], ["M9", 175.61, 75.0], ["M9", 175.61, 175.0], ["M9", 175.61, 275.0], ["M9", 175.61, 375.0], ["M9", 175.61, 475.0]]
-sources.VSS = [["M9", 31.86, 75.0], ["M9", 19.36, 75.0], ["M9", 31.86, 175.0], ["M9", 19.36, 175.0], ["M9", 31.86, 275.0], ["M9", 19.36, 275.0], ["M9", 31.86, 375.0], ["M9", 19.36, 375.0], ["M9", 31.86, 475.0], ["M9", 19.36, 475.0], ["M9", 81.86, 25.0], ["M9", 69.36, 25.0], ["M9", 81.86, 125.0], ["M9", 69.36, 125.0], ["M9", 81.86, 225.0], ["M9", 69.36, 225.0], ["M9", 81.86, 325.0], ["M9", 69.36, 325.0], ["M9", 81.86, 425.0], ["M9", 69.36, 425.0], ["M9", 131.86, 75.0], ["M9", 119.36, 75.0], ["M9", 131.86, 175.0], ["M9", 119.36, 175.0], ["M9", 131.86, 275.0], ["M9", 119.36, 275.0], ["M9", 131.86, 375.0], ["M9", 119.36, 375.0], ["M9", 131.86, 475.0], ["M9", 119.36, 475.0], ["M9", 181.86, 25.0], ["M9", 169.36, 25.0], ["M9", 181.86, 125.0], ["M9", 169.36, 125.0], ["M9", 181.86, 225.0], ["M9", 169.36, 225.0], ["M9", 181.86, 325.0], ["M9", 169.36, 325.0], ["M9", 181.86, 425.0], ["M9", 169.36, 425.0]]
+sources.VDD = [["M9", 28.735, 25.0], ["M9", 22.485, 25.0], ["M9", 16.235, 25.0], ["M9", 28.735, 125.0], ["M9", 22.485, 125.0], ["M9", 16.235, 125.0], ["M9", 28.735, 225.0], ["M9", 22.485, 225.0], ["M9", 16.235, 225.0], ["M9", 28.735, 325.0], ["M9", 22.485, 325.0], ["M9", 16.235, 325.0], ["M9", 28.735, 425.0], ["M9", 22.485, 425.0], ["M9", 16.235, 425.0], ["M9", 78.735, 75.0], ["M9", 72.485, 75.0], ["M9", 66.235, 75.0], ["M9", 78.735, 175.0], ["M9", 72.485, 175.0], ["M9", 66.235, 175.0], ["M9", 78.735, 275.0], ["M9", 72.485, 275.0], ["M9", 66.235, 275.0], ["M9", 78.735, 375.0], ["M9", 72.485, 375.0], ["M9", 66.235, 375.0], ["M9", 78.735, 475.0], ["M9", 72.485, 475.0], ["M9", 66.235, 475.0], ["M9", 128.735, 25.0], ["M9", 122.485, 25.0], ["M9", 116.235, 25.0], ["M9", 128.735, 125.0], ["M9", 122.485, 125.0], ["M9", 116.235, 125.0], ["M9", 128.735, 225.0], ["M9", 122.485, 225.0], ["M9", 116.235, 225.0], ["M9", 128.735, 325.0], ["M9", 122.485, 325.0], ["M9", 116.235, 325.0], ["M9", 128.735, 425.0], ["M9", 122.485, 425.0], ["M9", 116.235, 425.0], ["M9", 178.735, 75.0], ["M9", 172.485, 75.0], ["M9", 166.235, 75.0], ["M9", 178.735, 175.0], ["M9", 172.485, 175.0], ["M9", 166.235, 175.0], ["M9", 178.735, 275.0], ["M9", 172.485, 275.0], ["M9", 166.235, 275.0], ["M9", 178.735, 375.0], ["M9", 172.485, 375.0], ["M9", 166.235, 375.0], ["M9", 178.735, 475.0], ["M9", 172.485, 475.0], ["M9", 166.235, 475.0]]
+sources.VSS = [["M9", 31.86, 75.0], ["M9", 25.61, 75.0], ["M9", 19.36, 75.0], ["M9", 31.86, 175.0], ["M9", 25.61, 175.0], ["M9", 19.36, 175.0], ["M9", 31.86, 275.0], ["M9", 25.61, 275.0], ["M9", 19.36, 275.0], ["M9", 31.86, 375.0], ["M9", 25.61, 375.0], ["M9", 19.36, 375.0], ["M9", 31.86, 475.0], ["M9", 25.61, 475.0], ["M9", 19.36, 475.0], ["M9", 81.86, 25.0], ["M9", 75.61, 25.0], ["M9", 69.36, 25.0], ["M9", 81.86, 125.0], ["M9", 75.61, 125.0], ["M9", 69.36, 125.0], ["M9", 81.86, 225.0], ["M9", 75.61, 225.0], ["M9", 69.36, 225.0], ["M9", 81.86, 325.0], ["M9", 75.61, 325.0], ["M9", 69.36, 325.0], ["M9", 81.86, 425.0], ["M9", 75.61, 425.0], ["M9", 69.36, 425.0], ["M9", 131.86, 75.0], ["M9", 125.61, 75.0], ["M9", 119.36, 75.0], ["M9", 131.86, 175.0], ["M9", 125.61, 175.0], ["M9", 119.36, 175.0], ["M9", 131.86, 275.0], ["M9", 125.61, 275.0], ["M9", 119.36, 275.0], ["M9", 131.86, 375.0], ["M9", 125.61, 375.0], ["M9", 119.36, 375.0], ["M9", 131.86, 475.0], ["M9", 125.61, 475.0], ["M9", 119.36, 475.0], ["M9", 181.86, 25.0], ["M9", 175.61, 25.0], ["M9", 169.36, 25.0], ["M9", 181.86, 125.0], ["M9", 175.61, 125.0], ["M9", 169.36, 125.0], ["M9", 181.86, 225.0], ["M9", 175.61, 225.0], ["M9", 169.36, 225.0], ["M9", 181.86, 325.0], ["M9", 175.61, 325.0], ["M9", 169.36, 325.0], ["M9", 181.86, 425.0], ["M9", 175.61, 425.0], ["M9", 169.36, 425.0]]

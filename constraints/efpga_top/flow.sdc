@@ -15,6 +15,17 @@ set_clock_groups -logically_exclusive -group [get_clocks {fab_clk ring_clk}] -gr
 
 source $constraints/ports.sdc
 
+# SCAN PORTS AGAINST fab_clk
+# With the scan clocks defined, ports.sdc times the scan ports against them
+# alone, while the functional and configuration modes time the same ports
+# against fab_clk with the SoC budget. Both are given here, so that repair
+# sees the tighter one: top-15, repaired against the scan clocks alone, missed
+# setup by 43.4 ps in func at SS from scan_in[1] to the head of its chain.
+set_input_delay {*}$soc_edge -max 600 -add_delay [get_ports scan_in*]
+set_input_delay {*}$soc_edge -min 0 -add_delay [get_ports scan_in*]
+set_output_delay {*}$soc_edge -max 600 -add_delay [get_ports scan_out*]
+set_output_delay {*}$soc_edge -min 0 -add_delay [get_ports scan_out*]
+
 # TEST CONTROL IN THE FLOW
 # Every sign-off mode holds test_mode and scan_en by case analysis, so their own paths are timed in none. Left free here, scan_en's 4,000 loads across the die send timing repair after a path that never toggles in use, so the flow leaves them out. Shift and capture paths through the scan flops stay timed.
 set_false_path -from [get_ports {test_mode scan_en}]

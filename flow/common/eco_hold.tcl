@@ -2,6 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+source flow/common/eco_setup.tcl
+
 set source $::env(ECO_SOURCE)
 read_db $source/6_final.odb
 set block [ord::get_db_block]
@@ -21,7 +23,7 @@ proc net_pins {block} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [eco_vt_base [[$inst getMaster] getName]]"
     }
     dict set pins [$net getName] [lsort $terms]
   }
@@ -148,6 +150,16 @@ if {$repair} {
     report_worst_slack -min -digits 1
   }
 
+  # ECO_UPSIZE=1 gives the cells on each path that misses setup their next
+  # drive where that helps (flow/common/eco_setup.tcl); a larger drive is a
+  # new outline, routed again below.
+  if {[info exists ::env(ECO_UPSIZE)] && $::env(ECO_UPSIZE)} {
+    set sized [eco_upsize 4]
+    utl::info FLW 975 "ECO: [llength $sized] cells at a larger drive."
+  }
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+
   set margin $::env(HOLD_SLACK_MARGIN)
   set misses {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
@@ -186,7 +198,7 @@ if {$repair} {
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && ![dict exists $moved $name]} {
+    if {[dict exists $masters $name] && [eco_vt_base [dict get $masters $name]] eq [eco_vt_base [[$inst getMaster] getName]] && ![dict exists $moved $name]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -308,6 +320,25 @@ if {$repair} {
     utl::error FLW 989 "ECO: markers on nets routed here."
   }
   filler_placement $::env(FILL_CELLS)
+
+  # THRESHOLD VOLTAGE
+  # ECO_VT_SWAP=1 moves the cells on every path that misses setup to SLVT,
+  # while the share of SLVT cells stays under ECO_VT_SHARE percent. A swap
+  # keeps the cell's outline, pins and wires, so it comes after the route:
+  # made ahead of it (tile-17's second try), the router took up the swapped
+  # cells' nets again, and its two passes left 36 shorts that sign-off found
+  # while the script's marker count, kept to the nets it had changed, saw
+  # none.
+  if {[info exists ::env(ECO_VT_SWAP)] && $::env(ECO_VT_SWAP)} {
+    lassign [eco_slvt_count $block] cells slvt
+    utl::info FLW 973 [format "ECO: %d of %d cells in SLVT before the swap, worst setup slack %.1f ps." $slvt $cells [eco_worst_setup]]
+    eco_vt_swap $block $::env(ECO_VT_SHARE)
+    lassign [eco_slvt_count $block] cells slvt
+    utl::info FLW 974 [format "ECO: %d of %d cells in SLVT after the swap (%.1f%%)." $slvt $cells [expr {100.0 * $slvt / $cells}]]
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+  }
 }
 
 # SUPPLY PINS

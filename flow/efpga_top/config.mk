@@ -65,6 +65,12 @@ export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = flow/efpga_top/region_members.tcl
 
+# Slew and capacitance are repaired with a fifth of the limit in hand, at
+# placement and after the tree: top-14, repaired without margin on placement
+# parasitics, had 85 pins over the slew limit once routed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # SCAN
 # Chains are stitched by location once global placement has spread the
 # flops, so the resize step buffers the chain nets and detailed placement
@@ -94,10 +100,15 @@ export CLOCK_BALANCE_TCL = flow/efpga_top/cts_balance.tcl
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_FANOUT = 8
 export CLOCK_BALANCE_STEP = 30
+export CLOCK_SPLIT_DISTANCE = 25
+export CLOCK_SPLIT_REACH = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/efpga_top/cts_repair.tcl
 export TOP_FLOW_SDC ?= constraints/efpga_top/flow.sdc
-export HOLD_SLACK_MARGIN = 10
+# Routing cost top-14 up to 37 ps of setup and 17 ps of hold against the
+# placement parasitics that the repair after the tree judges by.
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 20
 export CLOCK_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export CLOCK_HOLD_BUFFERS = 16
 export CLOCK_HOLD_SETUP_KEEP = 50

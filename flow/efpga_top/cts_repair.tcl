@@ -9,10 +9,16 @@ estimate_parasitics -placement
 
 # Top-12 ended with 83 pins over the slew limit, the worst at the test
 # enable of a lane clock gate that the tree had cloned, after the last
-# design repair at placement.
-repair_design
+# design repair at placement. Top-14 repaired them here without margin, on
+# placement parasitics, and 85 pins were over the limit once routed (the
+# worst 392 ps against 320 at SS), so the repair keeps SLEW_MARGIN and
+# CAP_MARGIN percent in hand.
+repair_design_helper
 estimate_parasitics -placement
 
+# Setup and hold keep SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN ps in hand:
+# top-14 lost up to 37 ps of setup and 17 ps of hold between these
+# parasitics and the routed ones.
 repair_timing_helper
 
 # HOLD LEFT BY REPAIR
