@@ -44,3 +44,15 @@ tile-16,tile,sign-off on the ECO database,-142.1,-23600,6.3,0,0,4247.2,,3b6cf45
 top-14,top,detailed route and GDS (7 passes),,,,0,0,,,3b6cf45
 top-14,top,sign-off on the routed database,-12.6,-22.4,-6.6,0,0,3338.4,24562,3b6cf45
 top-14,top,ECO on the routed database (route not clean: 749 markers; failed),6.9,,0.2,,749,,,uncommitted
+top-15,top,clock tree (repair with slew, setup and hold margins; balance chains at their registers),41.0,0,20.0,,,,,uncommitted
+top-15,top,global route,,,,0,,,,uncommitted
+top-15,top,detailed route and GDS (7 passes),,,,0,0,,,uncommitted
+top-15,top,sign-off on the routed database (tile-16 views; no DRC run),-43.4,-74.5,-2.8,0,,3610,,uncommitted
+tile-17,tile,ECO first try (SLVT and upsizing before the route; 7 markers on its nets; failed),-15.6,-230.7,6.3,,7,,,uncommitted
+tile-17,tile,ECO second try (SLVT before the route; sign-off found 36 shorts; failed),-16.6,-390.9,6.3,0,173,,,uncommitted
+tile-17,tile,ECO third try (SLVT after the route),-16.6,-390.9,6.3,0,0,4247.2,31099,d2ae801
+tile-17,tile,sign-off on the ECO database,-16.6,-399.8,6.3,0,0,4247.2,31099,d2ae801
+top-16,top,clock tree (far registers split; scan ports against fab_clk),40.1,0,20.0,,,,,d2ae801
+top-16,top,global route,,,,0,,,,d2ae801
+top-16,top,detailed route and GDS (5 passes; first start killed for memory),,,,0,0,,,d2ae801
+top-16,top,sign-off on the routed database (tile-17 views),-19.0,-19.0,-15.9,0,0,3633.3,28782,d2ae801

@@ -72,3 +72,16 @@ Sign-off
         own flop bank; hold met in every mode and corner
    --only drc,lvs -j 2
    PASS lvs
+   PASS clocks, sdc
+   OPEN constrained and exceptions, on their tool rows (892 loop arcs in
+        shift and capture, the link bound with no timed path), as on tile-16
+   --only drc,lvs -j 2
+   PASS drc (844 s)
+   --only gatesim -j 6
+   PASS all nine bench runs on both netlists from three random starts and
+        from all ones (7,770 s); only its pending row failed, which is removed
+
+Own checks on the final tile: scan check PASS (two chains of 2,634 and
+2,635 flops), physical targets PASS (SLVT 5,032 of 31,099, 16.2%; hold
+buffers 1.64% of cell area), segments FAIL (hop 89.4 ps; feed, link,
+through, capture and spine-out over their budgets, row ``segments``).
