@@ -85,3 +85,7 @@ Own checks on the final tile: scan check PASS (two chains of 2,634 and
 2,635 flops), physical targets PASS (SLVT 5,032 of 31,099, 16.2%; hold
 buffers 1.64% of cell area), segments FAIL (hop 89.4 ps; feed, link,
 through, capture and spine-out over their budgets, row ``segments``).
+
+Power and IR, ``--only power,ir -D workload=shift -j 4``: power PASS 7.544
+mW at TT (tile-16: 7.48), IR PASS 0.117% VDD and 0.100% VSS against 0.6%.
+The virus workload's run had not finished at the commit that records this.

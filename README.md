@@ -47,7 +47,7 @@ commands are those committed.
 | slack | OPEN: setup -16.6 ps in func and config at SS (61 endpoints; tile-16: -142.1 ps, 559 endpoints); hold met in every mode | OPEN: setup -19.0 ps in shift and capture at SS (1 endpoint), met in func and config; hold -15.9 ps in func and config at FF (15 endpoints), -8.6 ps in shift and capture at FF (7 endpoints) |
 | DRC, LVS | PASS | PASS (DRC 4,458 s, LVS 358 s) |
 | power and IR, virus workload | not finished on tile-17 at this commit (its netlist simulation was still building); tile-15, before the ECO's SLVT swaps: power PASS 10.98 mW at TT; IR PASS, 0.29% VDD, 0.25% VSS against 0.6% | not run on top-16. Top-15, on the same grid with tile-16's power added: power PASS 99.60 mW at TT; IR PASS, 0.60% VSS, 0.59% VDD against 1.8% (top-14, old grid: VSS 1.81%, FAIL) |
-| power and IR, shift workload | not finished on tile-17 at this commit; tile-16: power PASS 7.48 mW; IR PASS, 0.12% VDD, 0.10% VSS | not run on top-16 or top-15. Top-14, old grid: power PASS 65.09 mW; IR PASS, 0.92% VDD, 1.22% VSS |
+| power and IR, shift workload | power PASS 7.544 mW at TT (tile-16: 7.48); IR PASS, 0.117% VDD, 0.100% VSS against 0.6% | not run on top-16 or top-15. Top-14, old grid: power PASS 65.09 mW; IR PASS, 0.92% VDD, 1.22% VSS |
 | gate simulation | PASS: all nine bench runs on the synthesized and the final netlist, from three random starts and from all ones (72 runs, 7,770 s at `-j 6`) | not run (see open items) |
 | levels | not applicable | OPEN: the tile has no passing whole run |
 | design, bench, coverage, mutants | PASS in CI on the RTL | PASS in CI on the RTL |
@@ -80,7 +80,7 @@ tile-17 with signoff 1.6d and fail as before.
 | channels between tiles | at most 10 um | 3.510 um | top-07 |
 | SLVT share | at most 28% of cells | 16.2% of the final tile (5,032 of 31,099, after the ECO's swaps); 0.9% of the top (267 of 28,782) | tile-17, top-16 |
 | hold buffers | under 8% of cell area | tile 1.64% (955 buffers, 69.7 of 4,247.2 um2); top 11.57%, over (5,766 buffers, 420.3 of 3,633.3 um2; top-14 had 4.54%) | tile-17, top-16 |
-| static IR drop | 3% per rail, shared between the levels | tile (share 0.6%): virus 0.29% VDD, 0.25% VSS (tile-15); shift 0.12% VDD, 0.10% VSS (tile-16); not yet measured on tile-17. Top (share 1.8%), each tile's power added: virus 0.59% VDD, 0.60% VSS on top-15's grid, which top-16 repeats (top-14: 1.38% and 1.81%); shift 0.92% VDD, 1.22% VSS on top-14's grid | tile-15, tile-16, top-15, top-14 |
+| static IR drop | 3% per rail, shared between the levels | tile (share 0.6%): virus 0.29% VDD, 0.25% VSS (tile-15, not yet measured on tile-17); shift 0.117% VDD, 0.100% VSS (tile-17). Top (share 1.8%), each tile's power added: virus 0.59% VDD, 0.60% VSS on top-15's grid, which top-16 repeats (top-14: 1.38% and 1.81%); shift 0.92% VDD, 1.22% VSS on top-14's grid | tile-15, tile-16, top-15, top-14 |
 | scan chains | 16, balanced within 5% | tile chains 2,634 and 2,635 flops with six lockup latches; top chains 2,895 to 2,898 (0.10%), scan check PASS at both levels | tile-17, top-16 |
 | flops per phase in a tile | within 1% | 1,312 / 1,323 / 1,317 / 1,317 | tile-12 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
@@ -141,11 +141,11 @@ Each stands in `signoff/pending` with its figure.
   cores), and their builds take about 17 GB each, which did not fit beside
   this stop's routing. The tile's gate simulation passes on tile-17, so its
   pending row is gone.
-- **Power and IR on the final databases**: tile-17's power runs had not
-  finished at this commit (their netlist simulations build for over half an
-  hour), and top-16's were not run; the figures in the table are those of
-  tile-15, tile-16 and top-15, as named. Tile-17 has 1,720 more SLVT cells
-  than tile-16, so its leakage is higher by an amount not yet measured.
+- **Power and IR on the final databases**: tile-17's virus run had not
+  finished at this commit (its netlist simulation builds for over half an
+  hour); its shift run passes (7.544 mW against tile-16's 7.48). Top-16's
+  were not run; the figures in the table are those of tile-15 and top-15,
+  as named, and the top's runs still add tile-16's power per tile.
 - **Segments** (row `segments`): the hop meets its 100 ps (89.4 ps on
   tile-17), and five classes are over their budgets on the final tile.
 - **Tool rows**: the timer breaks the fabric's loops at arcs of its own
