@@ -146,6 +146,9 @@ Each stands in `signoff/pending` with its figure.
   hour); its shift run passes (7.544 mW against tile-16's 7.48). Top-16's
   were not run; the figures in the table are those of tile-15 and top-15,
   as named, and the top's runs still add tile-16's power per tile.
+- **One-cycle cluster path**: `make cluster-path` ran for over two hours
+  on tile-17's final database without a verdict and was stopped; its figure
+  in the targets table is still tile-12's placement.
 - **Segments** (row `segments`): the hop meets its 100 ps (89.4 ps on
   tile-17), and five classes are over their budgets on the final tile.
 - **Tool rows**: the timer breaks the fabric's loops at arcs of its own
