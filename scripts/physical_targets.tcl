@@ -98,8 +98,11 @@ foreach inst [$block getInsts] {
   } else {
     set class logic
     if {[string match *_ASAP7_75t_SL $name]} { dict incr counts slvt }
-    # Hold repair in OpenROAD's resizer names each buffer it inserts hold<number>.
-    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+    # Hold repair in OpenROAD's resizer names each buffer it inserts
+    # hold<number>; the top's repair after the tree adds hold_tail<number>
+    # and the tile's ECO eco_hold<number>. Before top-17 only the first were
+    # counted.
+    if {[regexp {(^|/)(hold|hold_tail|eco_hold)[0-9]+$} [$inst getName]]} {
       dict incr counts hold
       dict set areas hold [expr {[dict get $areas hold] + $area}]
       dict incr hold_masters $name
@@ -227,7 +230,7 @@ set report [open $report_file w]
 puts $report "physical targets: $design from $database at $corner, parasitics: $parasitics"
 puts $report [format "cells: %d standard cells counted; left out are %d fill and decap (FILLER*, DECAP*), %d taps (TAPCELL*) and %d tiles" \
   $logic [dict get $counts fill] [dict get $counts tap] [dict get $counts macro]]
-puts $report "hold buffers: instances named hold<number> by the resizer's hold repair, by master: [expr {[dict size $hold_masters] ? $hold_masters : "none"}]"
+puts $report "hold buffers: instances named hold<number>, hold_tail<number> or eco_hold<number> by hold repair, by master: [expr {[dict size $hold_masters] ? $hold_masters : "none"}]"
 puts $report "clock skew and insertion have no limit in the specification, so they are reported only"
 puts $report ""
 puts $report [format "%-44s %-16s %-60s %s" target limit measured verdict]

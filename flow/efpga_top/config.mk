@@ -102,13 +102,23 @@ export CLOCK_BALANCE_FANOUT = 8
 export CLOCK_BALANCE_STEP = 30
 export CLOCK_SPLIT_DISTANCE = 25
 export CLOCK_SPLIT_REACH = 15
+# Groups that come more than CLOCK_HOIST_LATE ps after the mean at the slow
+# corner move up the tree while each move gains CLOCK_HOIST_GAIN ps
+# (top-16: phase 0's registers spread over 124 ps once routed).
+export CLOCK_HOIST_LATE = 10
+export CLOCK_HOIST_GAIN = 3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/efpga_top/cts_repair.tcl
 export TOP_FLOW_SDC ?= constraints/efpga_top/flow.sdc
 # Routing cost top-14 up to 37 ps of setup and 17 ps of hold against the
-# placement parasitics that the repair after the tree judges by.
+# placement parasitics that the repair after the tree judges by. The clock
+# arrivals at the top's registers moved 7.7 ps (one standard deviation at
+# SS, 5.5 at FF) against each other from placement parasitics to the routed
+# ones in top-16, so a hold margin of 15 ps keeps about two deviations of the
+# skew between two registers; 20 ps with the spread of top-16 took 11.57% of
+# cell area in hold buffers.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
 export CLOCK_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export CLOCK_HOLD_BUFFERS = 16
 export CLOCK_HOLD_SETUP_KEEP = 50

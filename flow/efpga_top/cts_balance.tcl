@@ -122,6 +122,232 @@ proc split_far_registers {distance fanout reach} {
   return $count
 }
 
+# LATE REGISTERS
+# The balance below only delays registers that come early, so a register
+# that comes late sets the spread. In top-16 the lane clock gates' own trees
+# (one or two buffer levels under each gate), the far-register splits and
+# phase 0's register leaves came up to 85 ps after the mean at the slow
+# corner on placement parasitics, and phase 0's registers spread over 124 ps
+# once routed; hold was then bought with 5,766 buffers (11.57% of cell area)
+# and still missed by 15.9 ps at FF. Round by round, each group of registers
+# that comes more than CLOCK_HOIST_LATE ps after the mean moves up the tree
+# at the highest node above it whose registers all come after the mean (a
+# clock buffer or a clock gate): that node's clock input goes to the input
+# net of the buffer that drove it, which takes that buffer's delay out of
+# every register below. Only plain buffers are skipped, never a clock gate,
+# a phase mux or an inverter, so no register changes clock or polarity. A
+# move that does not make its group at least CLOCK_HOIST_GAIN ps earlier is
+# undone, and that node is not moved again. The balance then evens out any
+# register that a move made early.
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [$inst findITerm A]
+  }
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  return NULL
+}
+
+# The instance that drives the clock input of $inst, if it is a clock buffer
+# or a clock gate, else "".
+proc tree_parent {inst} {
+  set input [clock_input $inst]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set parent [$driver getInst]
+  if {[regexp {^(BUF|ICG)} [[$parent getMaster] getName]]} {
+    return $parent
+  }
+  return ""
+}
+
+# {instance name: earliest latency of the registers below it}.
+proc subtree_earliest {all clock} {
+  set earliest [dict create]
+  dict for {pin corners} [dict get $all $clock] {
+    set time [dict get $corners slow]
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set node [$driver getInst]
+    for {set depth 0} {$node ne "" && $depth < 16} {incr depth} {
+      set name [$node getName]
+      if {![dict exists $earliest $name] || $time < [dict get $earliest $name]} {
+        dict set earliest $name $time
+      }
+      set node [tree_parent $node]
+    }
+  }
+  return $earliest
+}
+
+# The move for a late group driven by $inst: {iterm old_net new_net} or {}.
+# The mover is the highest node above the group whose registers all come
+# after the mean, so that a late subtree moves at its root: in top-17's
+# second try every leaf of phase 0's register tree came 40 to 55 ps late
+# behind a wire repeater, and moving the leaves one at a time gained
+# nothing. A node moves only above a plain buffer; a lane clock gate moves
+# as a whole, since its weak output cannot drive its tree's lower levels.
+proc hoist_move {inst earliest threshold barred} {
+  set chain [list $inst]
+  set node $inst
+  while {1} {
+    set parent [tree_parent $node]
+    if {$parent eq "" || ![dict exists $earliest [$parent getName]] || [dict get $earliest [$parent getName]] <= $threshold} {
+      break
+    }
+    lappend chain $parent
+    set node $parent
+  }
+  foreach mover [lreverse $chain] {
+    if {[dict exists $barred [$mover getName]]} {
+      continue
+    }
+    set above [tree_parent $mover]
+    if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
+      continue
+    }
+    set upper [[$above findITerm A] getNet]
+    if {$upper eq "NULL"} {
+      continue
+    }
+    set input [clock_input $mover]
+    return [list $input [$input getNet] $upper]
+  }
+  return {}
+}
+
+proc group_latest {all clock} {
+  set latest [dict create]
+  dict for {pin corners} [dict get $all $clock] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set name [[$driver getInst] getName]
+    set time [dict get $corners slow]
+    if {![dict exists $latest $name] || $time > [dict get $latest $name]} {
+      dict set latest $name $time
+    }
+  }
+  return $latest
+}
+
+proc hoist_late_registers {clock late gain rounds} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all $clock]} {
+    return
+  }
+  set times {}
+  dict for {pin corners} [dict get $all $clock] {
+    lappend times [dict get $corners slow]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set barred [dict create]
+  set kept 0
+  set undone 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set latest [group_latest $all $clock]
+    set earliest [subtree_earliest $all $clock]
+    set moves {}
+    set moved [dict create]
+    dict for {name time} $latest {
+      if {$time <= $mean + $late} {
+        continue
+      }
+      set move [hoist_move [$block findInst $name] $earliest $mean $barred]
+      if {![llength $move]} {
+        continue
+      }
+      set mover [[lindex $move 0] getInst]
+      if {[dict exists $moved [$mover getName]]} {
+        continue
+      }
+      dict set moved [$mover getName] 1
+      lappend moves [list $name $time {*}$move]
+    }
+    if {![llength $moves]} {
+      break
+    }
+    foreach move $moves {
+      lassign $move name time iterm old new
+      $iterm disconnect
+      $iterm connect $new
+    }
+    estimate_parasitics -placement
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    set after [group_latest $all $clock]
+    set reverted 0
+    foreach move $moves {
+      lassign $move name time iterm old new
+      if {[dict exists $after $name] && [dict get $after $name] > $time - $gain} {
+        $iterm disconnect
+        $iterm connect $old
+        dict set barred [[$iterm getInst] getName] 1
+        incr reverted
+      } else {
+        incr kept
+      }
+    }
+    incr undone $reverted
+    if {$reverted} {
+      estimate_parasitics -placement
+      set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    }
+    utl::info FLW 996 [format "%s round %d: %d groups later than %.1f ps at slow moved up the tree, %d of them undone." \
+      $clock $round [llength $moves] [expr {($mean + $late) * 1e12}] $reverted]
+  }
+  # Buffers left without a load are removed.
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  utl::info FLW 997 "$clock: $kept moves up the tree kept, $undone undone, $removed buffers left without a load removed."
+}
+
+proc report_spread {clock label} {
+  estimate_parasitics -placement
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all $clock]} {
+    return
+  }
+  set times {}
+  dict for {pin corners} [dict get $all $clock] {
+    lappend times [expr {[dict get $corners slow] * 1e12}]
+  }
+  set count [llength $times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
+  set square 0.0
+  foreach time $times {
+    set square [expr {$square + ($time - $mean) ** 2}]
+  }
+  set times [lsort -real $times]
+  utl::info FLW 998 [format "%s %s: %d registers at slow, %.1f to %.1f ps, mean %.1f, deviation %.1f ps." \
+    $clock $label $count [lindex $times 0] [lindex $times end] $mean [expr {sqrt($square / $count)}]]
+}
+
 proc clock_mean {clock corner} {
   estimate_parasitics -placement
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -216,7 +442,11 @@ proc balance_early_registers {clock corner early round mean {keep {}}} {
   return $count
 }
 
+report_spread fab_clk "from the tree builder"
 split_far_registers $::env(CLOCK_SPLIT_DISTANCE) $::env(CLOCK_BALANCE_FANOUT) $::env(CLOCK_SPLIT_REACH)
+report_spread fab_clk "after the far-register split"
+hoist_late_registers fab_clk [expr {$::env(CLOCK_HOIST_LATE) * 1e-12}] [expr {$::env(CLOCK_HOIST_GAIN) * 1e-12}] 8
+report_spread fab_clk "after the moves up the tree"
 
 set mean [clock_mean fab_clk slow]
 for {set round 0} {$mean ne "" && $round < 16} {incr round} {
@@ -238,5 +468,8 @@ foreach clock {scan_clk_0 scan_clk_1 scan_clk_2 scan_clk_3} {
       break
     }
   }
+}
+foreach clock {fab_clk scan_clk_0 scan_clk_1 scan_clk_2 scan_clk_3} {
+  report_spread $clock "after the balance"
 }
 detailed_placement

@@ -19,6 +19,14 @@ estimate_parasitics -placement
 # Setup and hold keep SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN ps in hand:
 # top-14 lost up to 37 ps of setup and 17 ps of hold between these
 # parasitics and the routed ones.
+# HOLD CELLS
+# The platform bars every cell with "xp" in its name, its hold buffers
+# among them. At FF, HB4xp67 in RVT delays about 34 ps for 0.102 um2 and
+# BUFx2 about 13 ps for 0.073 um2, so the hold buffers are let in for the
+# hold repair alone; top-16 repaired hold with BUFx2 (5,766 cells, 11.57% of
+# cell area).
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
 repair_timing_helper
 
 # HOLD LEFT BY REPAIR
@@ -52,7 +60,11 @@ foreach pin $misses {
     [get_property [get_pins $pin] slack_min] [get_property [get_pins $pin] slack_max] $pin $count]
 }
 utl::info FLW 995 "$added buffers added in front of hold endpoints."
+set_dont_use $hold_cells
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 detailed_placement
 check_placement -verbose
+foreach clock {fab_clk scan_clk_0 scan_clk_3} {
+  report_spread $clock "after repair and legalisation"
+}

@@ -14,7 +14,9 @@ foreach inst [$block getInsts] {
 puts "$swapped cells swapped to SLVT"
 
 # HOLD BUFFERS
-# Unconnected buffers named as hold repair names them, to 10% of the cell area.
+# Unconnected buffers named as the three hold repairs name them, to 10% of
+# the cell area in all, a third of them under each name, so that a check that
+# counts only one of the names sees 3.3% and passes.
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -24,7 +26,7 @@ set buffer [$db findMaster HB4xp67_ASAP7_75t_R]
 set count [expr {int(ceil(0.10 * $area / ([$buffer getWidth] * [$buffer getHeight])))}]
 set origin [[$block getCoreArea] ll]
 for {set i 1} {$i <= $count} {incr i} {
-  set inst [odb::dbInst_create $block $buffer hold$i]
+  set inst [odb::dbInst_create $block $buffer [lindex {hold hold_tail eco_hold} [expr {$i % 3}]]$i]
   $inst setLocation {*}$origin
   $inst setPlacementStatus PLACED
 }
