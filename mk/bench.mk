@@ -15,14 +15,17 @@ vectors:
 vectors-check:
 	python3 model/make_vectors.py --check --out tb/vectors
 
-# C++ at -O1, as the sign-off build does
-$(BENCH_BINARY): $(BENCH_FILES)
+# C++ at -O1, as the sign-off build does. This build alone adds the bench's
+# configuration monitor, which reads the lanes inside the design.
+BENCH_DEFINES ?= +define+CONFIGURATION_MONITOR
+BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps --top-module efpga_tb $(BENCH_DEFINES) \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+  --x-initial unique --x-assign unique --threads 1 --build-jobs $(BENCH_JOBS) \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+$(BENCH_BINARY): $(BENCH_FILES) mk/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps --top-module efpga_tb \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
-	  --x-initial unique --x-assign unique --threads 1 --build-jobs $(BENCH_JOBS) \
-	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-	  --Mdir $(BENCH_DIR)/obj $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	$(BENCH_VERILATOR) --Mdir $(BENCH_DIR)/obj $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BINARY)

@@ -110,7 +110,8 @@ module efpga_tb;
   endfunction
 
   // ERRORS
-  int errors = 0;
+  int    errors = 0;
+  string test_name;
 
   function automatic void error(input string message);
     errors++;
@@ -118,6 +119,9 @@ module efpga_tb;
   endfunction
 
   task automatic finish_bench();
+`ifdef CONFIGURATION_MONITOR
+    configuration_summary();
+`endif
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
@@ -211,6 +215,81 @@ module efpga_tb;
       end
     end
   endtask
+
+`ifdef CONFIGURATION_MONITOR
+  // CONFIGURATION MONITOR
+  // The flat timing takes no path from a configuration flop in the functional mode, so these flops
+  // must change only at fab_clk edges at which route_en is low both before and after. The lanes are
+  // read inside the design, which the sign-off bench may not do, so only the project's own build
+  // defines CONFIGURATION_MONITOR. Index 8 is the top's own lanes, whose route_en is soc_cfg_done.
+  localparam int TILE_CONFIG_BITS = 5012;    // 128 port bits and 12 clusters of 407
+  localparam int TOP_CONFIG_BITS = 3264;
+
+  logic [TILE_CONFIG_BITS-1:0] tile_config_last [8];
+  logic [TOP_CONFIG_BITS-1:0]  top_config_last;
+  logic [8:0]  route_en_last = '0;
+  bit          configuration_sampled = 0;
+  longint      configuration_edges = 0;     // fab_clk edges with route_en high before or after
+  int          configuration_changes = 0;   // configuration changes at those edges
+  int          configuration_loads = 0;     // edges at which a load changed a configuration
+
+  function automatic logic [8:0] route_enables();
+    return {soc_cfg_done,
+            dut.u_tile_7.route_en, dut.u_tile_6.route_en, dut.u_tile_5.route_en, dut.u_tile_4.route_en,
+            dut.u_tile_3.route_en, dut.u_tile_2.route_en, dut.u_tile_1.route_en, dut.u_tile_0.route_en};
+  endfunction
+
+  initial begin
+    if ($bits(dut.u_tile_0.config_bits) != TILE_CONFIG_BITS || $bits(dut.top_config) != TOP_CONFIG_BITS)
+      error("configuration monitor built for other lane lengths than the design's");
+  end
+
+  // One fab_clk rising edge lies between two falling edges, so the sample at a falling edge is
+  // the value before the next rising edge and after the last one.
+  always @(negedge fab_clk) begin
+    logic [8:0] route_en_now;
+    logic [8:0] changed;
+    route_en_now = route_enables();
+    changed = {dut.top_config !== top_config_last,
+               dut.u_tile_7.config_bits !== tile_config_last[7], dut.u_tile_6.config_bits !== tile_config_last[6],
+               dut.u_tile_5.config_bits !== tile_config_last[5], dut.u_tile_4.config_bits !== tile_config_last[4],
+               dut.u_tile_3.config_bits !== tile_config_last[3], dut.u_tile_2.config_bits !== tile_config_last[2],
+               dut.u_tile_1.config_bits !== tile_config_last[1], dut.u_tile_0.config_bits !== tile_config_last[0]};
+
+    if (configuration_sampled && changed != '0) configuration_loads++;
+
+    if (configuration_sampled && (route_en_now | route_en_last) != '0) begin
+      configuration_edges++;
+      for (int level = 0; level < 9; level++)
+        if (changed[level] && (route_en_now[level] || route_en_last[level])) begin
+          configuration_changes++;
+          error($sformatf("%s configuration changed at a fab_clk edge with route_en %b before and %b after",
+                          level == 8 ? "top" : $sformatf("tile %0d", level), route_en_last[level], route_en_now[level]));
+        end
+    end
+
+    tile_config_last[0] = dut.u_tile_0.config_bits;
+    tile_config_last[1] = dut.u_tile_1.config_bits;
+    tile_config_last[2] = dut.u_tile_2.config_bits;
+    tile_config_last[3] = dut.u_tile_3.config_bits;
+    tile_config_last[4] = dut.u_tile_4.config_bits;
+    tile_config_last[5] = dut.u_tile_5.config_bits;
+    tile_config_last[6] = dut.u_tile_6.config_bits;
+    tile_config_last[7] = dut.u_tile_7.config_bits;
+    top_config_last = dut.top_config;
+    route_en_last = route_en_now;
+    configuration_sampled = 1;
+  end
+
+  // A run that loads the fabric and checked no edge in user operation has not tested the rule.
+  task automatic configuration_summary();
+    $display("FIGURE configuration_static_edges %0d", configuration_edges);
+    $display("FIGURE configuration_changes_in_use %0d", configuration_changes);
+    $display("FIGURE configuration_load_edges %0d", configuration_loads);
+    if (test_name != "shift" && configuration_edges == 0)
+      error("configuration monitor saw no fab_clk edge with route_en high");
+  endtask
+`endif
 
   // RING MASTER
   logic [9:0]  sent_last = '0;       // {valid, start, data} driven at the previous ring step
@@ -712,10 +791,9 @@ module efpga_tb;
 
   // MAIN
   initial begin
-    string test;
-    if (!$value$plusargs("test=%s", test)) test = "passthrough";
-    if (test != "shift") power_on();
-    case (test)
+    if (!$value$plusargs("test=%s", test_name)) test_name = "passthrough";
+    if (test_name != "shift") power_on();
+    case (test_name)
       "passthrough": run_passthrough();
       "virus":       run_virus();
       "shift":       run_shift();
@@ -725,7 +803,7 @@ module efpga_tb;
       "functions":   run_functions();
       "sweep":       run_sweep();
       "sweep_second": run_sweep_second();
-      default:       error($sformatf("unknown test %s", test));
+      default:       error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
   end
