@@ -52,6 +52,10 @@ export -f step signoff_run
 step vectors make -s vectors-check
 step four_state scripts/four_state.sh
 
+# The sign-off groups run the bench too, but only the project's own build has the configuration
+# monitor, which the flat timing's exception in the functional mode rests on.
+step configuration_monitor make -s bench
+
 # The top starts from the views of the placed tile, since CI does not route.
 placed_tile=build/flow/efpga_tile/results/asap7/efpga_tile/base/3_place.odb
 placed_views=build/flow/efpga_tile/results/asap7/efpga_tile/base
