@@ -209,6 +209,35 @@ if {$mode in {func config}} {
   note "bypassed track routes: $bypass_bound ps from the launching edge to [llength $bank_flops] flop bank flops through the tiles' trk_in pins"
 }
 
+# CONFIGURATION FLOPS
+# No path from a lane flop, of a tile or of the top, is timed in the functional mode. The lanes shift
+# only in a load, while route_en is low, and route_en rises with the enable that ends the load. The
+# bench's configuration monitor fails any run in which a lane flop changes at a fab_clk edge with
+# route_en high before or after it. This holds only if the frame engine takes the enable three or
+# more fab_clk cycles after the last frame. An enable queued behind the last frame while fab_clk was
+# stopped comes sooner, and the monitor fails that run (make configuration-monitor-case). The config
+# mode keeps these paths timed, and so do shift and capture, where the lane flops toggle.
+if {$mode eq "func"} {
+  set lane_pattern u_config_lanes*g_lane*lane_q*
+  set lane_flops {}
+  set counts {}
+  foreach level [concat $tiles top] {
+    if {$level ne "top"} { current_instance $level }
+    set found [get_cells -quiet $lane_pattern]
+    current_instance
+    if {![llength $found]} { fail_now "no lane flops match $lane_pattern in $level" }
+    foreach cell $found {
+      if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+        fail_now "[get_full_name $cell] matches $lane_pattern but is a [get_property $cell ref_name]"
+      }
+    }
+    lappend counts "[llength $found] in $level"
+    lappend lane_flops {*}$found
+  }
+  set_false_path -from $lane_flops
+  note "configuration flops: no path from [llength $lane_flops] lane flops ([join $counts {, }])"
+}
+
 if {!$ideal_clocks} {
   set_propagated_clock [all_clocks]
   note "clocks: [llength [all_clocks]] propagated"
