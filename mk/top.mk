@@ -44,27 +44,27 @@ top-final: $(TOP_RESULTS)/6_final.gds
 
 # TOP ECO
 # The last misses mended on the routed database, under the flow SDC (all
-# five clocks, test controls free). First each clock balance buffer whose
-# farthest register lies over 10 um away moves to the centre of its
-# registers (top-14: clock slew 87.5 ps at TT against 60 at 75 register
-# pins; 76 of the 931 balance buffers had a load 10 to 80 um away, because
-# the balance places each buffer at its net's driver). Then slew with 20% of
-# margin (top-14: 85 pins up to 392 ps at SS against 320), setup with 5 ps
-# (top-14: -12.6 ps), and hold by buffers in front of each endpoint that
-# misses while its setup slack stays above 20 ps (top-14: -6.6 ps at FF in
-# shift). The changed nets are routed again in up to seven passes, and the
-# stage fails on any marker on a net it routed. In top-14 it failed: 749
-# markers after seven passes, 25 on its own nets, 12 of them shorts
-# (runs/top-14.rst), so the top's final database stays the routed one
-# (TOP_FINAL) and sign-off reads -D top_variant=base.
+# five clocks, test controls free): hold by buffers in front of each
+# endpoint that misses while its setup slack stays above 20 ps, and setup by
+# moving the cells of each failing path to SLVT after the route, which
+# needs no new wires (flow/common/eco_setup.tcl). The changed nets are
+# routed again in two passes, and the stage fails on any marker on a net it
+# routed. Each pass visits the whole die (20 minutes on eight threads in
+# top-17) and keeps about 700 markers on untouched clock wires against the
+# rails, which the base route left and sign-off's routing check passes. Top-14's ECO also moved the balance buffers, repaired
+# slew and ran setup repair before the route, and failed with 749 markers
+# after seven passes (25 on its own nets, 12 of them shorts,
+# runs/top-14.rst); since top-15 the balance places its buffers at their
+# registers' centre and the repair after the tree keeps a slew margin, so
+# those steps are left out.
 TOP_VARIANTS = $(TOP_WORK)/results/asap7/efpga_top
 top_orfs_variant = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(TOP_ORFS)) \
 	ECO_SOURCE=$(abspath $(TOP_RESULTS))
 
 $(TOP_VARIANTS)/eco/6_final.gds: $(TOP_RESULTS)/6_final.gds flow/common/eco_hold.tcl flow/common/eco_setup.tcl
 	mkdir -p $(@D)
-	$(call top_orfs_variant,eco) ECO_SDC=$(TOP_SDC) ECO_MOVE_PATTERN='clock_balance_*' ECO_MOVE_DISTANCE=10 ECO_DESIGN_REPAIR=1 ECO_SLEW_MARGIN=20 \
-	  ECO_SETUP_REPAIR=1 ECO_SETUP_MARGIN=5 ECO_HOLD_BUFFERS=12 ECO_HOLD_SETUP_KEEP=20 ECO_ROUTE_PASSES=7 run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call top_orfs_variant,eco) ECO_SDC=$(TOP_SDC) ECO_HOLD_BUFFERS=12 ECO_HOLD_SETUP_KEEP=20 ECO_ROUTE_PASSES=2 \
+	  ECO_VT_SWAP=1 ECO_VT_SHARE=25 run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call top_orfs_variant,eco) do-6_report do-gds
 
 top-eco: $(TOP_VARIANTS)/eco/6_final.gds
