@@ -28,9 +28,8 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/efpga_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_CONFIG = flow/efpga_top/config.mk
 TOP_SDC ?= constraints/efpga_top/flow.sdc
-# The top's final database. Its ECO (mk/top.mk) did not route clean in
-# top-14, so the final database stays the routed one.
-TOP_FINAL = $(TOP_RESULTS)
+# The top's final database is its ECO on the routed one (mk/top.mk).
+TOP_FINAL = $(TOP_WORK)/results/asap7/efpga_top/eco
 
 # The top reads the tile by its views and its layout, by default those of
 # the tile's hold ECO on its routed database. A run on other views names their folder on the command line, and

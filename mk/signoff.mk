@@ -12,7 +12,7 @@ signoff:
 HANDOFF = build/handoff
 .PHONY: handoff
 
-handoff: tile-eco-views top-final
+handoff: tile-eco-views top-eco
 	mkdir -p $(HANDOFF)/efpga_tile $(HANDOFF)/efpga_top
 	cp $(TILE_FINAL)/6_final.gds $(TILE_FINAL)/6_final.v $(TILE_FINAL)/6_final.spef $(HANDOFF)/efpga_tile/
 	cp $(TILE_VIEWS)/efpga_tile.lef $(TILE_VIEWS)/efpga_tile_*.lib $(HANDOFF)/efpga_tile/

@@ -72,7 +72,7 @@ top-eco: $(TOP_VARIANTS)/eco/6_final.gds
 .PHONY: top-eco
 
 # ROUTED PICTURE
-doc/top_routed.png: $(TOP_RESULTS)/6_final.gds flow/efpga_top/placement_picture.py
+doc/top_routed.png: $(TOP_FINAL)/6_final.gds flow/efpga_top/placement_picture.py
 	PICTURE_ODB=$(TOP_FINAL)/6_final.odb PICTURE_PNG=$@ openroad -python -no_splash -exit flow/efpga_top/placement_picture.py
 
 top-routed-picture: doc/top_routed.png
@@ -82,7 +82,7 @@ top-routed-picture: doc/top_routed.png
 # from the same views as the flow.
 TOP_SIGNOFF_VARS = -D tile_views=$(TILE_VIEWS) $(if $(TILE_GDS),-D tile_gds=$(TILE_GDS))
 
-top-signoff: $(TOP_RESULTS)/6_final.gds
+top-signoff: $(TOP_FINAL)/6_final.gds
 	$(SIGNOFF) run signoff/efpga_top.toml $(TOP_SIGNOFF_VARS) --out build/signoff/top_full
 
 .PHONY: top-cts top-grt top-route top-final top-routed-picture top-signoff

@@ -33,7 +33,7 @@ export jobs
 
 # LAYOUT
 step tile_layout make -s tile-final tile-eco tile-eco-views FLOW_CORES="$jobs"
-step top_layout make -s top-final FLOW_CORES="$jobs"
+step top_layout make -s top-final top-eco FLOW_CORES="$jobs"
 
 # SIGN-OFF
 step signoff_tile_virus signoff_level signoff/efpga_tile.toml virus build/signoff/efpga_tile-virus
@@ -43,7 +43,7 @@ step signoff_top_shift signoff_level signoff/efpga_top.toml shift build/signoff/
 
 # OWN CHECKS
 results_tile=build/flow/efpga_tile/results/asap7/efpga_tile/eco
-results_top=build/flow/efpga_top/results/asap7/efpga_top/base
+results_top=build/flow/efpga_top/results/asap7/efpga_top/eco
 step four_state scripts/four_state.sh
 step segments env SEGMENTS_DESIGN=$results_tile/6_final.odb SEGMENTS_SPEF=$results_tile/6_final.spef \
   SEGMENTS_CORNER=slow SEGMENTS_REPORT=build/full/segments_slow.rpt \

@@ -10,14 +10,15 @@ related_clocks = [["scan_clk_0", "scan_clk_1", "scan_clk_2", "scan_clk_3"]]
 # build at this size, so every time-out is tripled.
 patience = 3
 
-# The tile's views and layout are those of its hold ECO. A run on a top built
-# from other views names them with -D tile_views=FOLDER, and a layout of
-# another flow variant with -D top_variant=NAME.
+# The tile's views and layout are those of its hold ECO, and the top's final
+# database is its own ECO on the routed database. A run on a top built from
+# other views names them with -D tile_views=FOLDER, and a layout of another
+# flow variant with -D top_variant=NAME.
 [vars]
 workload = "virus"
 tile_views = "build/flow/efpga_tile/views_eco"
 tile_gds = "build/flow/efpga_tile/results/asap7/efpga_tile/eco/6_final.gds"
-top_variant = "base"
+top_variant = "eco"
 
 [files]
 synth = "build/flow/efpga_top/results/asap7/efpga_top/base/1_2_yosys.v"
