@@ -56,3 +56,15 @@ top-16,top,clock tree (far registers split; scan ports against fab_clk),40.1,0,2
 top-16,top,global route,,,,0,,,,d2ae801
 top-16,top,detailed route and GDS (5 passes; first start killed for memory),,,,0,0,,,d2ae801
 top-16,top,sign-off on the routed database (tile-17 views),-19.0,-19.0,-15.9,0,0,3633.3,28782,d2ae801
+top-17,top,clock tree trial 1 from top-16's placement (late groups moved at their own driver; 165 of 216 moves undone),40.3,0,15.0,,,,,uncommitted
+top-17,top,clock tree trial 2 (a gate's group moved by its clock gate),40.3,0,15.0,,,,,uncommitted
+top-17,top,clock tree trial 3 (and the kit's HB cells in hold repair; the own hold loop's HB4 broke setup),-48.0,,15.0,,,,,uncommitted
+top-17,top,clock tree trial 4 (late subtrees moved at their root; 2100 hold cells),40.2,0,15.0,,,3392.6,,6455527
+tile-18,tile,ECO trial (load splits on the capture paths; stopped before its route),-94.4,-4014.0,6.3,,,,,uncommitted
+top-17,top,clock tree,37.3,0,15.0,,,3392.3,,6455527
+top-17,top,global route,,,,0,,,,6455527
+top-17,top,detailed route and GDS (5 passes in 60 minutes; markers 7833 965 495 4 0),,,,0,0,,,6455527
+top-17,top,sign-off on the routed database (tile-17b views),5.6,0,-22.6,0,,3404.1,24841,6455527
+top-17,top,ECO first start (seven route passes; stopped after the first),,,,,709,,,54d59c1
+top-17,top,ECO (18 hold buffers at 7 endpoints; 2 route passes; 0 markers on its nets),3.8,0,0.6,,697,3405.5,24859,54d59c1
+top-17,top,sign-off on the ECO database (tile-17b views),5.6,0,1.7,0,,3405.5,24859,54d59c1
