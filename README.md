@@ -119,9 +119,9 @@ Each stands in `signoff/pending` with its figure.
   stages between the cut and the flop bank, which is a change to the RTL.
 - **Flat timing** (row `flat_timing`): on the top's ECO database with
   tile-17, func at SS misses by 208.1 ps inside the tiles, config at SS by
-  261.0 ps, and shift and capture at SS by 0.7 ps (top-16: 45.4, a path from
-  the frame engine on phase 3 into a tile's `cfg_shift_q` on phase 0); hold
-  is met at FF in every mode. In func, paths from the configuration lane flops are
+  261.0 ps, and shift and capture at SS by 0.7 ps on a path from the frame
+  engine on phase 3 into a tile's `cfg_shift_q` on phase 0 (top-16: 45.4);
+  hold is met at FF in every mode. In func, paths from the configuration lane flops are
   no longer timed: the bench's configuration monitor (`make bench`, in CI)
   fails any run in which a lane flop changes at a `fab_clk` edge with
   `route_en` high before or after it, and checked 10,081 such edges over the
