@@ -113,6 +113,13 @@ code  the flop loads when
 3     never (the flop keeps its reset value, which gives a constant 0)
 ====  ==============================
 
+Each flop's D input is one and-or built from cells: two AOI22 gates take
+the four data choices, a NAND2 the flop's own output and a NAND3 joins the
+three, with the data select, the enable and the reset folded into the gate
+terms ahead of it. An element output is then two gates from D. The same
+function left to technology mapping put it four gates from D, which was
+the tile's setup miss on its capture segments (see Timing plan).
+
 Cluster output ``k`` (0 to 7) is element ``k``'s output when its select bit is
 0 and flop ``k``'s output when it is 1. Element outputs reach the flop bank
 and the cluster outputs directly, without a cut cell.

@@ -8,7 +8,7 @@ module efpga_flop_bank (
   output reg [7:0]  flop_q
 );
 
-  wire [7:0] flop_next;
+  wire [7:0] flop_d;
 
   genvar k;
 
@@ -19,6 +19,8 @@ module efpga_flop_bank (
       wire [3:0] data_choices;
       wire [3:0] enable_choices;
       wire       load;
+      wire [3:0] take;
+      wire       keep;
 
       // DATA SELECT
       assign data_choices[0] = element_out[k];
@@ -33,15 +35,73 @@ module efpga_flop_bank (
       assign enable_choices[3] = 1'b0;
 
       assign load = enable_choices[enable_select];
-      assign flop_next[k] = load ? data_choices[data_select] : flop_q[k];
+
+      // INPUT GATES
+      // The data select, the load and the synchronous reset are folded into
+      // one gate term for each choice and one for the flop's own output, so
+      // that an element output reaches D through a single and-or.
+      assign take = (4'b0001 << data_select) & {4{load & rst_n}};
+      assign keep = !load && rst_n;
+
+      efpga_flop_input u_input (
+        .take   (take),
+        .data   (data_choices),
+        .keep   (keep),
+        .q      (flop_q[k]),
+        .next   (flop_d[k])
+      );
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      flop_q <= 8'd0;
-    else
-      flop_q <= flop_next;
-  end
+  always @(posedge clk)
+    flop_q <= flop_d;
+
+endmodule
+
+// And-or at a flop's D input, at most one of whose gate terms is high. It is
+// built from cells so that an element output stays two gates from D: left
+// to technology mapping, the same function put it four gates away (an
+// inverter, OA211, AOI211 and OA21 on every failing capture path of the
+// first routed tiles).
+module efpga_flop_input (
+  input  [3:0] take,
+  input  [3:0] data,
+  input        keep,
+  input        q,
+  output       next
+);
+
+  wire low_pair;
+  wire high_pair;
+  wire own;
+
+  AOI22x1_ASAP7_75t_L u_low_pair (
+    .A1 (take[0]),
+    .A2 (data[0]),
+    .B1 (take[1]),
+    .B2 (data[1]),
+    .Y  (low_pair)
+  );
+
+  AOI22x1_ASAP7_75t_L u_high_pair (
+    .A1 (take[2]),
+    .A2 (data[2]),
+    .B1 (take[3]),
+    .B2 (data[3]),
+    .Y  (high_pair)
+  );
+
+  NAND2x1_ASAP7_75t_L u_own (
+    .A (keep),
+    .B (q),
+    .Y (own)
+  );
+
+  NAND3x1_ASAP7_75t_L u_next (
+    .A (low_pair),
+    .B (high_pair),
+    .C (own),
+    .Y (next)
+  );
 
 endmodule

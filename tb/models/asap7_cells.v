@@ -84,3 +84,36 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+module AOI22x1_ASAP7_75t_L (
+  input  A1,
+  input  A2,
+  input  B1,
+  input  B2,
+  output Y
+);
+
+  assign Y = ~((A1 & A2) | (B1 & B2));
+
+endmodule
+
+module NAND2x1_ASAP7_75t_L (
+  input  A,
+  input  B,
+  output Y
+);
+
+  assign Y = ~(A & B);
+
+endmodule
+
+module NAND3x1_ASAP7_75t_L (
+  input  A,
+  input  B,
+  input  C,
+  output Y
+);
+
+  assign Y = ~(A & B & C);
+
+endmodule
