@@ -91,7 +91,8 @@
       "+test=virus",
       "+test=passthrough",
       "+test=ring",
-      "+test=shift"
+      "+test=shift",
+      "+test=enable_after_frame"
     ]
   },
   "spec": "doc/spec.rst",

@@ -140,17 +140,16 @@ clears and ``route_en`` rises. While not loading and valid, ``route_en`` rises
 again (after a reset). While not loading and not valid, it is refused and
 changes nothing. When ``route_en`` is already high it changes nothing.
 
-The enable must reach the frame engine at least three ``fab_clk`` cycles
-after the last frame of a load. The lanes shift up to three cycles after
-the frame engine takes a frame, since each clock-gate group registers
-``cfg_shift`` once more, while ``route_en`` rises in the cycle after the
-enable. An enable that follows sooner therefore lets a configuration bit
-change in the first user cycles. This happens when the host queues the
-enable right behind the last frame, or one command after it, while
-``fab_clk`` is stopped. Two clear-flags commands between the last frame
-and the enable meet the rule, and so does a ``fab_clk`` that runs through
-the end of the load. The bench's configuration monitor fails any run that
-breaks the rule.
+The lanes shift up to three ``fab_clk`` cycles after the frame engine takes
+a frame, since each clock-gate group registers ``cfg_shift`` once more. An
+enable that reaches the frame engine sooner after the last frame of a load,
+as when the host queues it right behind that frame while ``fab_clk`` is
+stopped, is held in the frame engine until the lanes have taken the frame:
+``route_en`` then rises at the fourth ``fab_clk`` edge after the frame was
+taken, never earlier. An enable that comes later raises ``route_en`` in the
+next cycle. No configuration bit changes while ``route_en`` is
+high. The bench's configuration monitor fails any run in which one does, and
+its ``enable_after_frame`` run queues the enable right behind the last frame.
 
 *clear-flags.* Clears every checker flag in the next cycle, unless a checker
 sees a difference in that cycle, in which case its flag stays set.

@@ -25,7 +25,7 @@ OWN_TILE_LIB ?= $(firstword $(wildcard $(TILE_VIEWS)/efpga_tile_slow.lib $(TILE_
 
 .PHONY: flat-timing physical-targets physical-targets-tile physical-targets-top cluster-path
 .PHONY: own-cases own-case-inputs flat-timing-case physical-targets-case cluster-path-case
-.PHONY: configuration-monitor-case
+.PHONY: configuration-monitor-case flop-bank-equiv-case
 
 # FLAT TIMING
 # Eight sta sessions, four modes at SS and FF, two at a time.
@@ -123,15 +123,17 @@ flat-timing-case: own-case-inputs
 	  test $$status -ne 0 && grep -q '^FLAT TIMING FAIL: .*no bound from trk_in to the flop banks' ../flat_timing_no_bound.log
 	@echo "flat-timing-case: fails on tests/cases/flat_slow_track.tcl, without a SPEF file and without the tile's bypass bound as it must"
 
-# The bench's configuration monitor must fail a run in which the lanes shift
-# after route_en has risen, and no other check of the bench may fail there.
+# The bench's configuration monitor must fail its enable_after_frame run on a
+# frame engine that does not wait for the lanes to take the last frame before
+# it raises route_en, and no other check of the bench may fail there.
 MONITOR_CASE = $(OWN_CASES)/configuration_monitor
+MONITOR_CASE_RTL = $(patsubst rtl/efpga_frame_engine.v,$(MONITOR_CASE)/rtl/efpga_frame_engine.v,$(BENCH_RTL))
 
 configuration-monitor-case:
-	rm -rf $(MONITOR_CASE) && mkdir -p $(MONITOR_CASE)/tb
-	cp tb/efpga_tb.sv $(MONITOR_CASE)/tb/
-	patch -s -d $(MONITOR_CASE) -p1 < tests/cases/configuration_enable_after_frame.patch
-	$(BENCH_VERILATOR) --Mdir $(MONITOR_CASE)/obj tb/models/asap7_cells.v $(BENCH_RTL) $(MONITOR_CASE)/tb/efpga_tb.sv \
+	rm -rf $(MONITOR_CASE) && mkdir -p $(MONITOR_CASE)/rtl
+	cp rtl/efpga_frame_engine.v $(MONITOR_CASE)/rtl/
+	patch -s -d $(MONITOR_CASE) -p1 < tests/cases/frame_engine_no_drain.patch
+	$(BENCH_VERILATOR) --Mdir $(MONITOR_CASE)/obj tb/models/asap7_cells.v $(MONITOR_CASE_RTL) tb/efpga_tb.sv \
 	  > $(MONITOR_CASE)/build.log 2>&1 || { tail -20 $(MONITOR_CASE)/build.log; exit 1; }
 	$(MONITOR_CASE)/obj/Vefpga_tb +verilator+seed+1 +test=enable_after_frame +period_ns=$(BENCH_PERIOD) \
 	  > $(MONITOR_CASE)/enable_after_frame.log 2>&1; \
@@ -139,6 +141,18 @@ configuration-monitor-case:
 	  grep -q '^BENCH FAIL' $(MONITOR_CASE)/enable_after_frame.log && \
 	  grep -q 'configuration changed at a fab_clk edge with route_en 1 before and 1 after' $(MONITOR_CASE)/enable_after_frame.log && \
 	  ! grep '^ERROR' $(MONITOR_CASE)/enable_after_frame.log | grep -qv 'configuration changed at a fab_clk edge'
-	@echo "configuration-monitor-case: fails on tests/cases/configuration_enable_after_frame.patch as it must"
+	@echo "configuration-monitor-case: fails on tests/cases/frame_engine_no_drain.patch as it must"
 
-own-cases: cluster-path-case physical-targets-case flat-timing-case configuration-monitor-case
+own-cases: cluster-path-case physical-targets-case flat-timing-case configuration-monitor-case flop-bank-equiv-case
+
+# The flop bank's equivalence proof must fail on a flop bank whose first
+# and-or takes its second data choice in place of its first.
+FLOP_BANK_CASE = $(OWN_CASES)/flop_bank
+
+flop-bank-equiv-case:
+	rm -rf $(FLOP_BANK_CASE) && mkdir -p $(FLOP_BANK_CASE)/rtl
+	cp rtl/efpga_flop_bank.v $(FLOP_BANK_CASE)/rtl/
+	patch -s -d $(FLOP_BANK_CASE) -p1 < tests/cases/flop_bank_swapped_choice.patch
+	FLOP_BANK_WORK=$(FLOP_BANK_CASE)/work scripts/flop_bank_equiv.sh $(FLOP_BANK_CASE)/rtl/efpga_flop_bank.v; \
+	  test $$? -ne 0 && grep -q 'Unproven' $(FLOP_BANK_CASE)/work/yosys.log
+	@echo "flop-bank-equiv-case: fails on tests/cases/flop_bank_swapped_choice.patch as it must"

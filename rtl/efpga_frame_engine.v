@@ -88,13 +88,46 @@ module efpga_frame_engine (
     end
   end
 
+  // LANE DRAIN
+  // A frame's shift reaches the lane flops two fab_clk edges after cfg_shift:
+  // cfg_shift is registered again beside the lanes' clock gates, and the
+  // gated clock shifts the lanes at the next edge. route_en must rise at an
+  // edge after that one, so an enable that comes sooner after the last frame
+  // waits here until the count is back at 0.
+  localparam [1:0] DRAIN_CYCLES = 2'd2;
+
+  reg [1:0] drain_q;
+
+  always @(posedge clk) begin
+    if (!command_reset_n)
+      drain_q <= 2'd0;
+    else if (frame && loading_q)
+      drain_q <= DRAIN_CYCLES;
+    else if (drain_q != 2'd0)
+      drain_q <= drain_q - 2'd1;
+  end
+
   // ROUTING ENABLE
+  // An accepted enable is held in enable_pending_q while the lanes drain.
+  wire enable_request = enable && (loading_q || valid_q);
+  wire lanes_idle = drain_q == 2'd0;
+  reg  enable_pending_q;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      enable_pending_q <= 1'b0;
+    else if (load_start || lanes_idle)
+      enable_pending_q <= 1'b0;
+    else if (enable_request)
+      enable_pending_q <= 1'b1;
+  end
+
   always @(posedge clk) begin
     if (!reset_n)
       route_en <= 1'b0;
     else if (load_start)
       route_en <= 1'b0;
-    else if (enable && (loading_q || valid_q))
+    else if ((enable_request || enable_pending_q) && lanes_idle)
       route_en <= 1'b1;
   end
 

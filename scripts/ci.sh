@@ -56,6 +56,11 @@ step four_state scripts/four_state.sh
 # monitor, which the flat timing's exception in the functional mode rests on.
 step configuration_monitor make -s bench
 
+# The flop bank changed after the freeze for timing; its proof against the freeze's, and its bad input.
+step flop_bank_equivalence scripts/flop_bank_equiv.sh
+step flop_bank_equivalence_case make -s flop-bank-equiv-case
+step configuration_monitor_case make -s configuration-monitor-case
+
 # The top starts from the views of the placed tile, since CI does not route.
 placed_tile=build/flow/efpga_tile/results/asap7/efpga_tile/base/3_place.odb
 placed_views=build/flow/efpga_tile/results/asap7/efpga_tile/base

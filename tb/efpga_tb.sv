@@ -789,6 +789,24 @@ module efpga_tb;
     expect_status(status_bits(0, 0, 0, 0, 0), "after test mode and a power-on reset");
   endtask
 
+  // The last frame and the enable wait in the FIFO while fab_clk is stopped, so the frame engine
+  // takes them back to back. route_en must not rise before the lanes have taken the last frame,
+  // which the configuration monitor checks where the bench defines it.
+  task automatic run_enable_after_frame();
+    read_vectors("passthrough");
+    load(0, packets - 1);
+    ring_idle(SETTLE);
+    @(negedge fab_clk) fab_running = 0;
+    send_until_acked(load_stream[packets - 1][39:32], load_stream[packets - 1][31:0]);
+    command(OP_ENABLE);
+    ring_idle(2);
+    fab_running = 1;
+    wait_done(1, 400);
+    done_required = 1;
+    wait_traffic(cycles - 1);
+    done_required = 0;
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "passthrough";
@@ -803,6 +821,7 @@ module efpga_tb;
       "functions":   run_functions();
       "sweep":       run_sweep();
       "sweep_second": run_sweep_second();
+      "enable_after_frame": run_enable_after_frame();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
