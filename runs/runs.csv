@@ -68,3 +68,4 @@ top-17,top,sign-off on the routed database (tile-17b views),5.6,0,-22.6,0,,3404.
 top-17,top,ECO first start (seven route passes; stopped after the first),,,,,709,,,54d59c1
 top-17,top,ECO (18 hold buffers at 7 endpoints; 2 route passes; 0 markers on its nets),3.8,0,0.6,,697,3405.5,24859,54d59c1
 top-17,top,sign-off on the ECO database (tile-17b views),5.6,0,1.7,0,,3405.5,24859,54d59c1
+tile-19,tile,routed (flop bank D inputs as cells; the ECO stopped on 1 marker on its nets),-146.2,-27057.1,-11.8,0,,,,3723687

@@ -117,3 +117,23 @@ module NAND3x1_ASAP7_75t_L (
   assign Y = ~(A & B & C);
 
 endmodule
+
+module AOI21x1_ASAP7_75t_L (
+  input  A1,
+  input  A2,
+  input  B,
+  output Y
+);
+
+  assign Y = ~((A1 & A2) | B);
+
+endmodule
+
+module INVx1_ASAP7_75t_L (
+  input  A,
+  output Y
+);
+
+  assign Y = ~A;
+
+endmodule
