@@ -11,8 +11,15 @@ module efpga_flop_bank (
   wire [7:0] flop_d;
 
   // One inverter for the bank takes the reset to the last gate of each D
-  // input, so that the reset net has eight loads a bank.
-  wire reset = !rst_n;
+  // input, so that the reset net has one load a bank. It is an x4 cell: the
+  // x1 that mapping gave took 153 ps at SS into its eight loads (tile-21's
+  // global route), on a port that the specification gives 600 ps.
+  wire reset;
+
+  INVx4_ASAP7_75t_L u_reset (
+    .A (rst_n),
+    .Y (reset)
+  );
 
   genvar k;
 

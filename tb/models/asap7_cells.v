@@ -137,3 +137,12 @@ module INVx1_ASAP7_75t_L (
   assign Y = ~A;
 
 endmodule
+
+module INVx4_ASAP7_75t_L (
+  input  A,
+  output Y
+);
+
+  assign Y = ~A;
+
+endmodule
