@@ -69,3 +69,5 @@ top-17,top,ECO first start (seven route passes; stopped after the first),,,,,709
 top-17,top,ECO (18 hold buffers at 7 endpoints; 2 route passes; 0 markers on its nets),3.8,0,0.6,,697,3405.5,24859,54d59c1
 top-17,top,sign-off on the ECO database (tile-17b views),5.6,0,1.7,0,,3405.5,24859,54d59c1
 tile-19,tile,routed (flop bank D inputs as cells; the ECO stopped on 1 marker on its nets),-146.2,-27057.1,-11.8,0,,,,3723687
+tile-20,tile,global route (reset folded into the data gates; stopped in detailed route),-203.2,-36432.9,-8.4,,,,,uncommitted
+tile-21,tile,routed (enable and reset into the flop bank's cells; stopped before the ECO),-116.5,-30801.7,,0,0,,,0228545
