@@ -71,3 +71,7 @@ top-17,top,sign-off on the ECO database (tile-17b views),5.6,0,1.7,0,,3405.5,248
 tile-19,tile,routed (flop bank D inputs as cells; the ECO stopped on 1 marker on its nets),-146.2,-27057.1,-11.8,0,,,,3723687
 tile-20,tile,global route (reset folded into the data gates; stopped in detailed route),-203.2,-36432.9,-8.4,,,,,uncommitted
 tile-21,tile,routed (enable and reset into the flop bank's cells; stopped before the ECO),-116.5,-30801.7,,0,0,,,0228545
+tile-22,tile,routed (reset inverter x4; route_en -129.6 ps at one switch block; data -115.5 ps; the ECO stopped on 1 marker on its 8 nets),-129.6,-31975.5,,0,0,,,73bb6e1
+top-18,top,detailed route and GDS (frame engine lane drain; 5 passes in 58 minutes),-3.7,-7.3,-14.7,0,0,,,ac5b96d
+top-18,top,ECO (hold buffers and 12 SLVT swaps; 2 route passes; 0 markers on its nets),15.0,0,0.1,,703,3450.9,,e14b532
+top-18,top,sign-off on the ECO database (tile-17b views; crossings electrical clocks fail),15.0,0,0.035,0,,3450.9,,e14b532

@@ -36,3 +36,24 @@ On the reset paths the bank's inverter, which mapping made an INVx1 with
 eight loads, took 171 ps. Tile-22 makes it an INVx4 in the RTL. The data
 paths on tile-21's routed database are 25.6 ps better than tile-16's
 routed base (-142.1 ps, the database that tile-17's ECO started from).
+
+tile-22
+-------
+
+RTL of commit 73bb6e1 (the bank's reset inverter an INVx4 cell), 13:14 to
+15:05, with its processes niced once CI and the top's sign-off needed the
+machine. Read on the routed base database (its SPEF, func SDC, SS):
+
+.. code-block:: text
+
+   worst setup -129.6 ps, TNS -31,976 ps, 791 endpoints
+   route_en to the cut gates of one switch block (g_row[3].g_col[2],
+     94 endpoints): an INVx4 with 15 loads and 136 ps of slew,
+     then two BUFx16f                                          -129.6
+   capture segment into a flop bank flop                       -115.5
+   reset from fab_rst_n                                        met (+13.5 ps at a track register)
+
+The ECO's hold buffers (6 cells, 8 nets) left one marker on their own nets
+after the two route passes, as on tile-19, and the stage stopped before its
+SLVT swaps (FLW-0989). The tile has no final database with the new flop
+bank yet; its signed-off figures stay tile-17's, on the freeze's flop bank.

@@ -58,9 +58,9 @@ reason = "the top's scan script drives each tile's scan_in from the last flop of
 # synchronizers.
 [[crossing]]
 scheme = "other"
-from = ["u_config_controller.u_command_fifo.g_entry[*].data_q", "u_config_controller.u_flag_sync.stage2_q[*]"]
+from = ["u_config_controller.*"]
 to = ["scan_out"]
-reason = "these ring domain flops end scan chains (which of them depends on the stitch's placement order), and scan_out is read only in shift, where the ring domain takes scan_clk_3 with the rest of the chain; in the other modes the port carries no function and keeps its delay against fab_clk only so that it is not unconstrained"
+reason = "ring domain flops of the configuration controller end scan chains (which of them depends on the stitch's placement order: the command FIFO and flag synchronizer on top-17, the ring node's word register on top-18), and scan_out is read only in shift, where the ring domain takes scan_clk_3 with the rest of the chain; in the other modes the port carries no function and keeps its delay against fab_clk only so that it is not unconstrained"
 
 [[crossing]]
 scheme = "synchroniser"

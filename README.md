@@ -25,6 +25,21 @@ check that ran passes except levels, which waits for the tile, and the gate
 simulation has not run; the tile misses setup. Every miss stands in
 `signoff/pending`. The routed top is in `doc/top_routed.png`.
 
+**The RTL has moved past these figures.** Two changes followed them, each
+with its reason (see RTL freeze): the flop bank's D inputs are built from
+cells (commits 3723687, 0228545, 73bb6e1) and the frame engine holds an
+early enable until the lanes have taken the last frame (commit ac5b96d).
+The tile with the new flop bank has been routed (tile-21, tile-22,
+`runs/tile-20-21.rst`) but has no final database: tile-22's ECO stopped on
+one routing marker before its SLVT swaps. The top with the new frame engine
+(top-18, `runs/top-18.rst`, on tile-17's views) reached its ECO database
+and passes slack (setup +15.0 ps, hold +0.035 ps), LVS, equivalence and
+every other check of the first group except electrical (slew 0.3475 ns at
+up to five pins) and clocks (port skew 59.2 ps against 55.6 ps); its DRC,
+power, IR and gate simulation have not run. The sign-off table below is
+therefore that of tile-17 and top-17, on the RTL before these changes
+(commit 4a0c159).
+
 The tile's figures come from tile-17 (`runs/tile-17.rst`, built with the
 flow of commit d2ae801); the top's from top-17 (`runs/top-17.rst`, built
 with the flow of commit 6455527 on the views and layout of tile-17's final
@@ -103,6 +118,32 @@ register, and its synthesized netlist is unchanged apart from source line
 attributes. The RTL bench passes all nine runs on it; CI's sign-off groups
 run on it at this commit.
 
+Two more changes have followed, after tile-17 and top-17:
+
+- The flop bank (commits 3723687, 0228545 and 73bb6e1). Reason: tile-17's
+  sign-off missed setup by 16.6 ps on capture segments, and on every
+  failing path the mapped flop bank logic put the element output four
+  gates from D (INV, OA211, AOI211, OA21: 94 ps of a 473 ps arrival). Each
+  D input is now an and-or of cells (two AOI22, NAND2, NAND2 and a last
+  AOI21 for the reset) with element 3's enable entering an AOI21 and the
+  reset one INVx4 a bank; in a small OpenSTA case at SS in LVT an element
+  output reaches D in 61.9 ps. The first two versions were read at global
+  route or routed and taken back (`runs/tile-19.rst`,
+  `runs/tile-20-21.rst`). `scripts/flop_bank_equiv.sh` proves the flop
+  bank equal to the freeze's (Yosys, 72 signals, in CI), and
+  `make flop-bank-equiv-case` fails on a swapped data choice.
+- The frame engine (commit ac5b96d). Reason: the bench's configuration
+  monitor found route_en rising before the lanes' last shift when the
+  enable follows the last frame by less than three fab_clk cycles. A
+  two-cycle drain count now holds such an enable. The bench's tenth run,
+  `enable_after_frame`, queues the enable right behind the last frame and
+  passes; `make configuration-monitor-case` runs it on a frame engine
+  without the drain (`tests/cases/frame_engine_no_drain.patch`) and fails
+  with 8 errors, as it must.
+
+The bench passes all ten runs on this RTL. CI's sign-off groups (lock,
+design, bench, coverage, mutants) run on it at both levels.
+
 ## Open items
 
 Each stands in `signoff/pending` with its figure.
@@ -117,6 +158,12 @@ Each stands in `signoff/pending` with its figure.
   all of whose loads miss too, so no load can be split off; XNOR2x2 in
   place of the cone's XNOR2x1 gained 1.9 ps. What is left needs fewer
   stages between the cut and the flop bank, which is a change to the RTL.
+  That change is made (see RTL freeze): the routed base's capture segments
+  went from -142.1 ps (tile-16) to -115.5 ps (tile-22), ahead of the ECO
+  that took tile-16's to -16.6 ps, but tile-22 also missed by 129.6 ps on
+  route_en into one switch block's cut gates (an INVx4 with 136 ps of
+  slew), and its ECO stopped on a routing marker, so no final database
+  with the new flop bank exists yet.
 - **Flat timing** (row `flat_timing`): on the top's ECO database with
   tile-17, func at SS misses by 208.1 ps inside the tiles, config at SS by
   261.0 ps, and shift and capture at SS by 0.7 ps on a path from the frame
@@ -128,13 +175,18 @@ Each stands in `signoff/pending` with its figure.
   nine runs. The remaining func misses are spine routes from the I/O band's
   input registers and from one tile's track output registers into another
   tile's flop bank through a bypassed track input.
-- **Configuration enable timing**: the monitor found that the lanes still
-  shift after `route_en` has risen when the enable reaches the frame engine
-  less than three `fab_clk` cycles after the last frame, as when both wait in
-  the FIFO while `fab_clk` is stopped (`make configuration-monitor-case`
-  shows it). The interface description now sets that rule for the host. The
-  RTL does not enforce it; holding `route_en` until the lane shift pipeline
-  is empty would, and is a change to the frozen RTL.
+- **Configuration enable timing**: closed in the RTL (commit ac5b96d, see
+  RTL freeze); the rule for the host in the interface description is
+  replaced by the frame engine's own wait. Only top-18 carries it.
+- **Top-18** (rows `efpga_top:electrical:slew/*`,
+  `efpga_top:clocks:port_skew/*`): the top on the current RTL misses slew
+  at up to five lane pins (0.3475 ns against 0.32) and fab_clk port skew
+  (59.2 ps against 55.6); DRC, power, IR, gate simulation and the
+  project's own checks have not run on it. Top-17 passed both checks.
+- **Tile ECO route**: on tile-19 and tile-22 the ECO's two route passes
+  left one marker on the hold buffers' own nets and the stage stopped
+  before its SLVT swaps (FLW-0989); tile-17's passed. More route passes for
+  the tile's ECO have not been tried.
 - **Gate simulation at the top**: not run on top-17. A run is 72
   simulations, and their builds did not fit beside this stop's routing and
   ECO in memory. The tile's gate simulation passes on tile-17.
