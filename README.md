@@ -141,8 +141,11 @@ Two more changes have followed, after tile-17 and top-17:
   without the drain (`tests/cases/frame_engine_no_drain.patch`) and fails
   with 8 errors, as it must.
 
-The bench passes all ten runs on this RTL. CI's sign-off groups (lock,
-design, bench, coverage, mutants) run on it at both levels.
+The bench passes all ten runs on this RTL. CI's test command (`.ci/run`)
+passed on it at commit e14b532 in a clean checkout with an empty HOME (15
+steps, 0 failed), its sign-off groups (lock, design, bench, coverage,
+mutants) included at both levels, with the same mutant survivors as listed
+under open items.
 
 ## Open items
 
