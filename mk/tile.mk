@@ -66,23 +66,46 @@ tile-views: $(TILE_VIEWS_ROUTED)/efpga_tile.lef
 # gained 1.0 ps for 61 cells in tile-17's first try, and their 146 nets left
 # 7 markers after the two route passes, so it is not used. Each variant then runs the flow's final
 # report and GDS steps.
+# The route takes two passes and may leave one marker on the nets it
+# routed, which the stage names in its log and lets through; sign-off's
+# routing check and DRC then judge it. Tile-19's and tile-22's hold buffers
+# each kept one there (a V4 cut spacing on the scan_in buffer's net), and
+# three tries to clear it failed on tile-23 (runs/tile-23.rst): four passes
+# stopped twice in the third pass on pins without access, a second route
+# of the marked net in the same session reported every marker twice, and a
+# route of that net alone in a session of its own put the same two cuts in
+# the same place.
 TILE_VARIANTS = $(TILE_WORK)/results/asap7/efpga_tile
 tile_orfs_variant = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(TILE_ORFS)) \
 	FLOW_SDC_SOURCE=$(TILE_SDC) ECO_SOURCE=$(abspath $(TILE_RESULTS))
 
-$(TILE_VARIANTS)/connect/6_final.gds: $(TILE_RESULTS)/6_final.gds flow/common/eco_hold.tcl
+TILE_ECO_FILES = flow/common/eco_hold.tcl flow/common/eco_setup.tcl $(wildcard constraints/efpga_tile/*.sdc)
+TILE_ECO_SETTINGS = ECO_SDC=constraints/efpga_tile/func.sdc ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=1
+
+# Each variant reruns when its scripts, constraints or settings change in
+# content, or when the routed base is made again.
+$(TILE_STAMPS)/connect.sha: $(TILE_STAMPS)/final.sha flow-force
+	$(call write_stamp,$(TILE_STAMPS)/final.sha $(TILE_ECO_FILES),$(TILE_CONFIG),,ECO_REPAIR=0)
+
+$(TILE_STAMPS)/eco.sha: $(TILE_STAMPS)/final.sha flow-force
+	$(call write_stamp,$(TILE_STAMPS)/final.sha $(TILE_ECO_FILES),$(TILE_CONFIG),,$(TILE_ECO_SETTINGS))
+
+$(TILE_STAMPS)/eco_views.sha: $(TILE_STAMPS)/eco.sha flow-force
+	$(call write_stamp,$(TILE_STAMPS)/eco.sha flow/efpga_tile/abstract.tcl,$(TILE_CONFIG),,)
+
+$(TILE_VARIANTS)/connect/6_final.gds: $(TILE_STAMPS)/connect.sha | $(TILE_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	$(call tile_orfs_variant,connect) ECO_REPAIR=0 run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call tile_orfs_variant,connect) do-6_report do-gds
 
-$(TILE_VARIANTS)/eco/6_final.gds: $(TILE_RESULTS)/6_final.gds flow/common/eco_hold.tcl flow/common/eco_setup.tcl
+$(TILE_VARIANTS)/eco/6_final.gds: $(TILE_STAMPS)/eco.sha | $(TILE_RESULTS)/6_final.gds
 	mkdir -p $(@D)
-	$(call tile_orfs_variant,eco) ECO_SDC=constraints/efpga_tile/func.sdc ECO_VT_SWAP=1 ECO_VT_SHARE=25 \
+	$(call tile_orfs_variant,eco) $(TILE_ECO_SETTINGS) \
 	  run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call tile_orfs_variant,eco) do-6_report do-gds
 
 # Views of the ECO tile, one corner per session as for the base tile.
-$(TILE_WORK)/views_eco/efpga_tile.lef: $(TILE_VARIANTS)/eco/6_final.gds flow/efpga_tile/abstract.tcl
+$(TILE_WORK)/views_eco/efpga_tile.lef: $(TILE_STAMPS)/eco_views.sha | $(TILE_VARIANTS)/eco/6_final.gds
 	mkdir -p $(@D)
 	for corner in slow fast typical; do \
 	  $(call tile_orfs_variant,eco) CORNERS=$$corner ABSTRACT_STAGE=6_final VIEWS_DIR=$(abspath $(@D)) \

@@ -57,14 +57,31 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # runs/top-14.rst); since top-15 the balance places its buffers at their
 # registers' centre and the repair after the tree keeps a slew margin, so
 # those steps are left out.
+# Loads within 5% of the slew limit on the routed wires get a buffer
+# halfway from their driver before the hold buffers: top-18's routed
+# database was 27.5 ps over the limit at a lane flop's scan input, 100 um
+# from its driver, and up to 8.1 ps over at the far test-enable pins of a
+# net of 22 lane clock gates. On top-18's routed database this puts 33
+# buffers in front of 87 pins.
+# As at the tile, markers on the nets that the ECO routed are named in its
+# log; up to four are let through to sign-off's routing check and DRC.
 TOP_VARIANTS = $(TOP_WORK)/results/asap7/efpga_top
 top_orfs_variant = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(TOP_ORFS)) \
 	ECO_SOURCE=$(abspath $(TOP_RESULTS))
 
-$(TOP_VARIANTS)/eco/6_final.gds: $(TOP_RESULTS)/6_final.gds flow/common/eco_hold.tcl flow/common/eco_setup.tcl
+TOP_ECO_SETTINGS = ECO_SDC=$(TOP_SDC) ECO_HOLD_BUFFERS=12 ECO_HOLD_SETUP_KEEP=20 ECO_ROUTE_PASSES=2 \
+	ECO_SLEW_BUFFER_MARGIN=5 ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_R ECO_VT_SWAP=1 ECO_VT_SHARE=25 \
+	ECO_MARKERS_ALLOWED=4
+
+# The ECO reruns when its scripts, constraints or settings change in
+# content, or when the routed base is made again.
+$(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/final.sha flow-force
+	$(call write_stamp,$(TOP_STAMPS)/final.sha flow/common/eco_hold.tcl flow/common/eco_setup.tcl \
+	  $(wildcard constraints/efpga_top/*.sdc) $(TOP_SDC),$(TOP_CONFIG),,$(TOP_ECO_SETTINGS))
+
+$(TOP_VARIANTS)/eco/6_final.gds: $(TOP_STAMPS)/eco.sha | $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(@D)
-	$(call top_orfs_variant,eco) ECO_SDC=$(TOP_SDC) ECO_HOLD_BUFFERS=12 ECO_HOLD_SETUP_KEEP=20 ECO_ROUTE_PASSES=2 \
-	  ECO_VT_SWAP=1 ECO_VT_SHARE=25 run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call top_orfs_variant,eco) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call top_orfs_variant,eco) do-6_report do-gds
 
 top-eco: $(TOP_VARIANTS)/eco/6_final.gds

@@ -75,3 +75,7 @@ tile-22,tile,routed (reset inverter x4; route_en -129.6 ps at one switch block; 
 top-18,top,detailed route and GDS (frame engine lane drain; 5 passes in 58 minutes),-3.7,-7.3,-14.7,0,0,,,ac5b96d
 top-18,top,ECO (hold buffers and 12 SLVT swaps; 2 route passes; 0 markers on its nets),15.0,0,0.1,,703,3450.9,,e14b532
 top-18,top,sign-off on the ECO database (tile-17b views; crossings electrical clocks fail),15.0,0,0.035,0,,3450.9,,e14b532
+tile-23,tile,ECO first try (4 route passes; stopped twice in the third pass on pins without access),,,,,,,,uncommitted
+tile-23,tile,ECO second try (marked net routed again in the same session; 1654 markers counted twice; stopped),,,,,,,,uncommitted
+tile-23,tile,ECO (6 hold buffers; 1684 SLVT swaps; 1 marker on its nets let through),-15.8,-194.3,5.5,,827,,31320,uncommitted
+tile-23,tile,sign-off on the ECO database (routing fails on the 1 V4 marker; slack open),-15.8,-190.6,6.3,0,1,4285.7,,uncommitted

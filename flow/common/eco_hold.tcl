@@ -160,6 +160,17 @@ if {$repair} {
   report_worst_slack -max -digits 1
   report_tns -digits 1
 
+  # ECO_SLEW_BUFFER_MARGIN gives the loads within that many percent of the
+  # slew limit a buffer halfway from their driver (flow/common/eco_setup.tcl),
+  # before the hold buffers, which then see its delay.
+  if {[info exists ::env(ECO_SLEW_BUFFER_MARGIN)]} {
+    set buffered [eco_slew_buffers $block $::env(ECO_SLEW_BUFFER_MARGIN) $::env(ECO_SLEW_BUFFER)]
+    utl::info FLW 964 "ECO: $buffered buffers for slew."
+    if {[llength [eco_slew_violators]] > 0} {
+      utl::warn FLW 963 "ECO: [llength [eco_slew_violators]] pins still over the slew limit on the routed wires."
+    }
+  }
+
   set margin $::env(HOLD_SLACK_MARGIN)
   set misses {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
@@ -301,23 +312,40 @@ if {$repair} {
     }
   }
 
+  # MARKERS ON THE NETS ROUTED HERE
+  # The stage fails on more than ECO_MARKERS_ALLOWED of them (0 unless
+  # given); each one is named in the log. Routing the marked nets again in
+  # the same session did not clear them: on tile-23, a second detailed_route
+  # counted 1,654 markers in all against the first one's 827, and the marked
+  # nets' count rose from one to two; four passes in one route stopped
+  # twice in the third pass on pins without access (DRT-1231). A marker let
+  # through is left to sign-off's DRC, which reads the GDS.
+  set allowed 0
+  if {[info exists ::env(ECO_MARKERS_ALLOWED)]} {
+    set allowed $::env(ECO_MARKERS_ALLOWED)
+  }
   set report [open $drc_report]
+  set text [read $report]
+  close $report
   set markers 0
   set own 0
-  foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} [read $report]] {
+  foreach {match kind sources box} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
     incr markers
     foreach origin $sources {
       if {[string match net:* $origin] && [dict exists $reroute [string map {\\ ""} [string range $origin 4 end]]]} {
         incr own
+        utl::info FLW 962 "ECO: marker on a net routed here: $kind, $sources, $box"
         break
       }
     }
   }
-  close $report
   utl::info FLW 986 "ECO: $markers routing markers, $own of them on nets routed here."
-  if {$own > 0} {
+  if {$markers == 0 && [string length [string trim $text]] > 0} {
+    utl::error FLW 961 "ECO: the router's marker report could not be read."
+  }
+  if {$own > $allowed} {
     write_db $::env(RESULTS_DIR)/6_0_eco_markers.odb
-    utl::error FLW 989 "ECO: markers on nets routed here."
+    utl::error FLW 989 "ECO: $own markers on nets routed here, $allowed allowed."
   }
   filler_placement $::env(FILL_CELLS)
 

@@ -193,3 +193,116 @@ proc eco_upsize {rounds} {
   }
   return [lsort -unique $sized]
 }
+
+# SLEW BY A BUFFER HALFWAY
+# The load pins whose routed slew is within margin_pct percent of the
+# limit, grouped by net, get one buffer of the given cell in front of them,
+# placed halfway between the net's driver and the centre of those loads;
+# the legalization and route that follow take it like a hold buffer. Top-18
+# missed the slew limit at a lane flop's scan input, 100 um from the flop
+# that drives it, and at the far test-enable pins of a net of 22 lane clock
+# gates, both nets repaired at placement and longer once routed. Returns
+# the number of buffers.
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      if {[llength [get_pins -quiet $pin]] == 1} {
+        lappend pins $pin
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_slew_buffers {block margin_pct buffer_cell} {
+  # The library's limit, read from the worst pin of the design.
+  sta::redirect_string_begin
+  report_check_types -max_slew
+  set text [sta::redirect_string_end]
+  set limit ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
+      break
+    }
+  }
+  if {$limit eq ""} {
+    utl::error FLW 968 "ECO: no slew limit found in the timer's report."
+  }
+  # The tighter limit is set on the design for the search and put back to
+  # the library's value after it. That value then holds at the ports as
+  # well, which have none of their own, so ports are left out of the list.
+  set target [expr {$limit * (100.0 - $margin_pct) / 100.0}]
+  set_max_transition $target [current_design]
+  set pins [eco_slew_violators]
+  set_max_transition $limit [current_design]
+  utl::info FLW 967 [format "ECO: %d pins over %.1f, %.0f%% under the slew limit of %.1f." [llength $pins] $target $margin_pct $limit]
+
+  # A driver's output is left out: the loads on the same net carry the
+  # repair.
+  set by_net [dict create]
+  foreach name $pins {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict lappend by_net [$net getName] [list $pin $iterm]
+  }
+  set count 0
+  foreach net_name [dict keys $by_net] {
+    set net [$block findNet $net_name]
+    set load_pins {}
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach entry [dict get $by_net $net_name] {
+      lassign $entry pin iterm
+      lappend load_pins $pin
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set cx [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set cy [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [[$iterm getInst] getLocation]
+      }
+    }
+    if {$source eq ""} {
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set source [list [$box xMin] [$box yMin]]
+      }
+    }
+    if {$source eq ""} {
+      utl::warn FLW 966 "ECO: net $net_name has no driver, left as it is."
+      continue
+    }
+    lassign $source sx sy
+    insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins -buffer_name eco_slew -net_name eco_slew_net
+    set new_net [[lindex $loads 0] getNet]
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+        $buffer setLocation [expr {($sx + $cx) / 2}] [expr {($sy + $cy) / 2}]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 965 "ECO: [$buffer getName] for [llength $loads] loads of $net_name."
+      }
+    }
+    incr count
+  }
+  return $count
+}
