@@ -74,13 +74,18 @@ tile-views: $(TILE_VIEWS_ROUTED)/efpga_tile.lef
 # stopped twice in the third pass on pins without access, a second route
 # of the marked net in the same session reported every marker twice, and a
 # route of that net alone in a session of its own put the same two cuts in
-# the same place.
+# the same place. The two cuts are the ends of a one-track staircase on M5,
+# so a fourth try (tile-24) routes that net again in a session of its own
+# with the staircase's M5 track obstructed (flow/common/eco_clear.tcl),
+# which cleared the marker and left no new one.
 TILE_VARIANTS = $(TILE_WORK)/results/asap7/efpga_tile
 tile_orfs_variant = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(TILE_ORFS)) \
 	FLOW_SDC_SOURCE=$(TILE_SDC) ECO_SOURCE=$(abspath $(TILE_RESULTS))
 
-TILE_ECO_FILES = flow/common/eco_hold.tcl flow/common/eco_setup.tcl $(wildcard constraints/efpga_tile/*.sdc)
-TILE_ECO_SETTINGS = ECO_SDC=constraints/efpga_tile/func.sdc ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=1
+TILE_ECO_FILES = flow/common/eco_hold.tcl flow/common/eco_setup.tcl flow/common/eco_clear.tcl \
+	$(wildcard constraints/efpga_tile/*.sdc)
+TILE_ECO_SETTINGS = ECO_SDC=constraints/efpga_tile/func.sdc ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=1 \
+	ECO_CLEAR_NETS=u_scan_in_buffer_1_out ECO_CLEAR_OBSTRUCTIONS=M5,63.490,62.600,63.542,62.900
 
 # Each variant reruns when its scripts, constraints or settings change in
 # content, or when the routed base is made again.
@@ -102,6 +107,8 @@ $(TILE_VARIANTS)/eco/6_final.gds: $(TILE_STAMPS)/eco.sha | $(TILE_RESULTS)/6_fin
 	mkdir -p $(@D)
 	$(call tile_orfs_variant,eco) $(TILE_ECO_SETTINGS) \
 	  run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call tile_orfs_variant,eco) $(TILE_ECO_SETTINGS) \
+	  run RUN_SCRIPT=flow/common/eco_clear.tcl RUN_LOG_NAME_STEM=6_0_eco_clear
 	$(call tile_orfs_variant,eco) do-6_report do-gds
 
 # Views of the ECO tile, one corner per session as for the base tile.

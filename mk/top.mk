@@ -31,14 +31,22 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha | $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 
 # TOP FINISH AND GDS
-# The GDS takes the tile's layout, so a new tile GDS remakes only this stage.
+# The GDS takes the tile's layout. Its merge is a stage of its own, so that
+# a new tile GDS with the same views remakes only the merges, here and for
+# the ECO, and not the databases.
 TOP_FINAL_FILES = flow/efpga_top/final_rc.tcl
 
 $(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/route.sha flow-force
-	$(call write_stamp,$(TOP_STAMPS)/route.sha $(TOP_FINAL_FILES) $(TILE_GDS),$(TOP_CONFIG),DESIGN FINISH,)
+	$(call write_stamp,$(TOP_STAMPS)/route.sha $(TOP_FINAL_FILES),$(TOP_CONFIG),DESIGN FINISH,)
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha | $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) do-finish do-gds
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.sha | $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish
+
+$(TOP_STAMPS)/gds.sha: $(TOP_STAMPS)/final.sha flow-force
+	$(call write_stamp,$(TOP_STAMPS)/final.sha $(TILE_GDS),$(TOP_CONFIG),DESIGN,)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.sha | $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) do-gds
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
@@ -79,10 +87,16 @@ $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/final.sha flow-force
 	$(call write_stamp,$(TOP_STAMPS)/final.sha flow/common/eco_hold.tcl flow/common/eco_setup.tcl \
 	  $(wildcard constraints/efpga_top/*.sdc) $(TOP_SDC),$(TOP_CONFIG),,$(TOP_ECO_SETTINGS))
 
-$(TOP_VARIANTS)/eco/6_final.gds: $(TOP_STAMPS)/eco.sha | $(TOP_RESULTS)/6_final.gds
+$(TOP_VARIANTS)/eco/6_final.odb: $(TOP_STAMPS)/eco.sha | $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	$(call top_orfs_variant,eco) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(call top_orfs_variant,eco) do-6_report do-gds
+	$(call top_orfs_variant,eco) do-6_report
+
+$(TOP_STAMPS)/eco_gds.sha: $(TOP_STAMPS)/eco.sha flow-force
+	$(call write_stamp,$(TOP_STAMPS)/eco.sha $(TILE_GDS),$(TOP_CONFIG),DESIGN,)
+
+$(TOP_VARIANTS)/eco/6_final.gds: $(TOP_STAMPS)/eco_gds.sha | $(TOP_VARIANTS)/eco/6_final.odb
+	$(call top_orfs_variant,eco) do-gds
 
 top-eco: $(TOP_VARIANTS)/eco/6_final.gds
 

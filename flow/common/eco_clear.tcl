@@ -1,0 +1,134 @@
+# ECO MARKER CLEARING
+# A session of its own after the ECO (flow/common/eco_hold.tcl), on the
+# ECO's database in the same results folder. Each net named in
+# ECO_CLEAR_NETS loses its wires and is routed again while obstructions
+# from ECO_CLEAR_OBSTRUCTIONS (layer,x0,y0,x1,y1 in um, several separated by
+# spaces) keep the router off the tracks where it left a marker; the
+# obstructions are then taken off again, so that neither the database nor
+# the views keep them.
+#
+# The router's own choice on the tile was a one-track staircase on M5 whose
+# two V4 cuts stand 48 nm apart (the deck's V4 spacing), and it made the
+# same choice when that net alone was routed again (runs/tile-23.rst). With
+# the M5 track under the staircase obstructed, the net goes round it on
+# tracks two and more apart (runs/tile-24.rst).
+#
+# The stage fails when a named net or layer is missing, when the router's
+# report cannot be read, when a marker remains on a net routed here, or
+# when the die has more markers than the ECO's route left.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+if {![info exists ::env(ECO_CLEAR_NETS)] || [string trim $::env(ECO_CLEAR_NETS)] eq ""} {
+  utl::info FLW 922 "ECO clear: no net named, the ECO's database stays as it is."
+  exit
+}
+
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# MARKERS BEFORE
+proc marker_list {path} {
+  if {![file readable $path]} {
+    utl::error FLW 923 "ECO clear: marker report $path cannot be read."
+  }
+  set report [open $path]
+  set text [read $report]
+  close $report
+  set markers [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text]
+  if {[llength $markers] == 0 && [string length [string trim $text]] > 0} {
+    utl::error FLW 924 "ECO clear: marker report $path could not be parsed."
+  }
+  return $markers
+}
+set before [expr {[llength [marker_list $::env(REPORTS_DIR)/eco_route_drc.rpt]] / 4}]
+
+source $::env(PLATFORM_DIR)/fastroute.tcl
+remove_fillers
+global_route -start_incremental
+
+set names {}
+foreach name $::env(ECO_CLEAR_NETS) {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 925 "ECO clear: no net $name."
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend names $name
+}
+
+set obstructions {}
+if {[info exists ::env(ECO_CLEAR_OBSTRUCTIONS)]} {
+  foreach entry $::env(ECO_CLEAR_OBSTRUCTIONS) {
+    lassign [split $entry ,] layer x0 y0 x1 y1
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL" || $y1 eq ""} {
+      utl::error FLW 926 "ECO clear: obstruction '$entry' is not layer,x0,y0,x1,y1 on a known layer."
+    }
+    lappend obstructions [odb::dbObstruction_create $block $tech_layer \
+      [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    utl::info FLW 927 "ECO clear: obstruction on $layer from ($x0, $y0) to ($x1, $y1) um for the route."
+  }
+}
+
+global_route -end_incremental
+set drc_report $::env(REPORTS_DIR)/eco_clear_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 1 -verbose 1
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# MARKERS AFTER
+set own 0
+set markers [marker_list $drc_report]
+foreach {match kind sources box} $markers {
+  foreach origin $sources {
+    if {[string match net:* $origin] && [lsearch -exact $names [string map {\\ ""} [string range $origin 4 end]]] >= 0} {
+      incr own
+      utl::info FLW 928 "ECO clear: marker on a net routed here: $kind, $sources, $box"
+      break
+    }
+  }
+}
+set after [expr {[llength $markers] / 4}]
+utl::info FLW 929 "ECO clear: $after routing markers ($before after the ECO's route), $own of them on the [llength $names] nets routed here."
+if {$own > 0} {
+  utl::error FLW 930 "ECO clear: $own markers on nets routed here."
+}
+if {$after > $before} {
+  utl::error FLW 934 "ECO clear: the route left more markers than the ECO's."
+}
+filler_placement $::env(FILL_CELLS)
+
+# SUPPLY PINS
+# As in the ECO: the dont_touch track drivers are released for the
+# connection only, and the new fill cells join the rails.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend fixed_cells $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $fixed_cells {
+  $inst setDoNotTouch 1
+}
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr open_pins
+    }
+  }
+}
+if {$open_pins > 0} {
+  utl::error FLW 935 "ECO clear: $open_pins supply pins left unconnected."
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
