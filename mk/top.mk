@@ -65,21 +65,25 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # runs/top-14.rst); since top-15 the balance places its buffers at their
 # registers' centre and the repair after the tree keeps a slew margin, so
 # those steps are left out.
-# Loads within 5% of the slew limit on the routed wires get a buffer
-# halfway from their driver before the hold buffers: top-18's routed
-# database was 27.5 ps over the limit at a lane flop's scan input, 100 um
-# from its driver, and up to 8.1 ps over at the far test-enable pins of a
-# net of 22 lane clock gates. On top-18's routed database this puts 33
-# buffers in front of 87 pins.
+# Slew buffers (ECO_SLEW_BUFFER_MARGIN, flow/common/eco_setup.tcl) are not
+# used. Top-18's routed database was 27.5 ps over the slew limit at a lane
+# flop's scan input, 100 um from its driver, and up to 8.1 ps over at the
+# far test-enable pins of a net of 22 lane clock gates; on top-19 a buffer
+# halfway from the driver for every load within 5% of the limit (32 buffers
+# in front of 88 pins) left 596 markers on the nets that the ECO routed
+# after its two passes, most of them on the buffers' own nets and on the
+# configuration shift nets that they split (runs/top-19.rst).
 # As at the tile, markers on the nets that the ECO routed are named in its
 # log; up to four are let through to sign-off's routing check and DRC.
+# net1218, the scan enable of a group of lane flops, loses its wires before
+# the route: on top-19 the router found no access to one of its pins and
+# stopped (DRT-1231) on it in both of the ECO's first two tries.
 TOP_VARIANTS = $(TOP_WORK)/results/asap7/efpga_top
 top_orfs_variant = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(TOP_ORFS)) \
 	ECO_SOURCE=$(abspath $(TOP_RESULTS))
 
 TOP_ECO_SETTINGS = ECO_SDC=$(TOP_SDC) ECO_HOLD_BUFFERS=12 ECO_HOLD_SETUP_KEEP=20 ECO_ROUTE_PASSES=2 \
-	ECO_SLEW_BUFFER_MARGIN=5 ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_R ECO_VT_SWAP=1 ECO_VT_SHARE=25 \
-	ECO_MARKERS_ALLOWED=4
+	ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=4 ECO_ROUTE_AGAIN_NETS=net1218
 
 # The ECO reruns when its scripts, constraints or settings change in
 # content, or when the routed base is made again.

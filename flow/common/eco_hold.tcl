@@ -263,6 +263,24 @@ if {$repair} {
       }
     }
   }
+  # NETS NAMED FOR THE ROUTE
+  # ECO_ROUTE_AGAIN_NETS names nets that lose their wires with the ECO's
+  # own before the route. On top-19 the router stopped 21 minutes into its
+  # first pass with DRT-1231 at a lane flop's scan enable pin (net1218),
+  # which the ECO had not touched, and the route that the script then
+  # started again in the same session ended its first pass with 1,306
+  # markers against 703 on top-18 (runs/top-19.rst), so that net is named
+  # here and routed with the rest from the start.
+  if {[info exists ::env(ECO_ROUTE_AGAIN_NETS)]} {
+    foreach name $::env(ECO_ROUTE_AGAIN_NETS) {
+      if {[$block findNet $name] eq "NULL"} {
+        utl::error FLW 936 "ECO: no net $name to route again."
+      }
+      dict set reroute $name 1
+      utl::info FLW 937 "ECO: net $name routed again as named."
+    }
+  }
+
   set destroyed 0
   foreach name [dict keys $reroute] {
     incr destroyed [destroy_wire [$block findNet $name]]
