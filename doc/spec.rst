@@ -24,6 +24,14 @@ configuration lanes register ``cfg_shift`` once per clock-gate group, because
 the routed top (top-12) missed setup by 158.4 ps in func at SS at the lane
 clock gate enables, all fed by one register through a chain of seven
 repeaters across the die. The tile's netlist is the same as before it.
+Two more have followed, each for a reason from a report or a failing
+test: the flop bank's D inputs are built from cells (commits 3723687,
+0228545 and 73bb6e1), because the mapped flop bank logic put four gates
+between an element output and D on every capture segment that missed
+setup; and the frame engine holds an enable that follows the last frame by
+less than three ``fab_clk`` cycles until the lanes have taken that frame
+(commit ac5b96d), because the bench's configuration monitor found
+``route_en`` rising before the lanes' last shift.
 
 Levels
 ======

@@ -79,3 +79,13 @@ tile-23,tile,ECO first try (4 route passes; stopped twice in the third pass on p
 tile-23,tile,ECO second try (marked net routed again in the same session; 1654 markers counted twice; stopped),,,,,,,,uncommitted
 tile-23,tile,ECO (6 hold buffers; 1684 SLVT swaps; 1 marker on its nets let through),-15.8,-194.3,5.5,,827,,31320,uncommitted
 tile-23,tile,sign-off on the ECO database (routing fails on the 1 V4 marker; slack open),-15.8,-190.6,6.3,0,1,4285.7,,uncommitted
+tile-24,tile,routed base built again (same figures as tile-22),-129.6,-31975.5,,0,0,,,c04dea8
+tile-24,tile,ECO built again with the flow of c04dea8 (same figures as tile-23; 1 marker let through),-15.8,-194.3,5.5,,827,,31320,c04dea8
+tile-24,tile,ECO with the marker clearing stage (826 markers on the die; 0 on the net routed again),-15.8,-194.3,5.5,,826,,31320,3f4e589
+tile-24,tile,sign-off on the ECO database (routing and DRC pass; slack open at -15.8 ps),-15.8,-190.6,6.3,0,0,4285.7,,3f4e589
+top-19,top,detailed route and GDS (flop bank tile; built again from a clean build folder; 57 min on 7 threads),-9.0,,-16.0,0,0,,,3f4e589
+top-19,top,ECO first try (32 slew buffers; DRT-1231 then a route started again in the session; 596 markers on its nets; stopped),,,,,1968,,,3f4e589
+top-19,top,ECO second try (no slew buffers; DRT-1231 then a route started again in the session; 1306 markers after its first pass; stopped),,,,,1306,,,3f4e589
+top-19,top,ECO (18 cells; net1218 routed again from the start; 2 M2 shorts on its nets let through),11.3,0,1.1,,689,,25311,484487f
+top-19,top,sign-off on the routed base database (DRC and LVS pass; hold and setup miss; slew over),-10.5,,-16.0,0,0,3459.7,25285,484487f
+top-19,top,sign-off on the ECO database (routing fails on 2 shorts; hold misses in shift and capture; slew over),13.7,,-11.4,0,2,3461.0,25303,484487f

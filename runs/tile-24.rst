@@ -1,0 +1,110 @@
+tile-24: tile-23 built again from the committed flow
+=====================================================
+
+The build folder of tile-22 and tile-23 was lost when their machine was
+shut down, so the tile was built again from a clean build folder on 23 and
+24 December, on the RTL of commit 73bb6e1: ``make tile-final THREADS=8``
+(21:46 to 22:36), ``make tile-views THREADS=8`` (the routed base's views,
+for the top), then ``make tile-eco tile-eco-views THREADS=7``, first with
+the flow of commit c04dea8 (22:43 to 23:10) and then with that of commit
+3f4e589, whose ECO ends with the marker clearing stage (23:54 to 00:48,
+beside the top's ECO). Tile-22's base ran on 8 threads and tile-23's ECO
+on 7, as here.
+
+Every figure that both runs report is the same as tile-22's routed base and
+tile-23's ECO: the flow repeats exactly at a fixed thread count.
+
+.. code-block:: text
+
+   global route 0 overflow, 178,504 um; detailed route 130,040 um, 0 markers
+   ECO: 2 endpoints miss hold (scan inputs of two lane flops), 6 new cells, 31314 locked
+   [INFO FLW-0962] ECO: marker on a net routed here: Lef58CutSpacingTable, net:u_scan_in_buffer_1_out, (63.5280, 62.8320) - (63.5520, 62.8560) on Layer V4
+   [INFO FLW-0986] ECO: 827 routing markers, 1 of them on nets routed here.
+   [INFO FLW-0971] ECO: round 0, 791 endpoints miss setup, 1601 cells to SLVT, worst slack -28.4 ps.
+   [INFO FLW-0971] ECO: round 1, 76 endpoints miss setup, 77 cells to SLVT, worst slack -15.8 ps.
+   [INFO FLW-0971] ECO: round 2, 37 endpoints miss setup, 6 cells to SLVT, worst slack -15.8 ps.
+   [INFO FLW-0971] ECO: round 3, 35 endpoints miss setup, 0 cells to SLVT, worst slack -15.8 ps.
+   [INFO FLW-0974] ECO: 4996 of 31320 cells in SLVT after the swap (16.0%).
+
+The marker: a fourth try
+------------------------
+
+The router's report names only the scan input buffer's net as the source
+of the marker, so both cuts are that net's own. Its wires near the marker
+(read from the ECO's database) are a one-track staircase on M5: up the
+track at x 63.420 um to y 62.664, an M4 jog to the track at x 63.516, up to
+y 62.856, and a second M4 jog of one track to x 63.564, from where it
+climbs to the hold buffer at (63.6, 84.5) um. The two V4 cuts of the second
+jog stand 48 nm apart. The first three tries (``runs/tile-23.rst``) gave the
+router the same surroundings, and it made the same choice each time.
+
+A probe in a session of its own (6 threads, 23:26 to 23:53) took the net's
+wires off, put an obstruction on M5 over the track at x 63.516 um from y
+62.600 to 62.900 um, routed in two passes and took the obstruction off
+again: 826 markers on the die against the ECO's 827, none on that net,
+which now climbs on tracks 192 nm apart. ``flow/common/eco_clear.tcl`` is
+that probe as a stage of the ECO, with the net and the obstruction named in
+``mk/tile.mk``; it fails on any marker left on the net, on more markers on
+the die than the ECO's route left, and on supply pins left open. In the
+flow it gave the same result:
+
+.. code-block:: text
+
+   [INFO FLW-0927] ECO clear: obstruction on M5 from (63.490, 62.600) to (63.542, 62.900) um for the route.
+   [INFO FLW-0929] ECO clear: 826 routing markers (827 after the ECO's route), 0 of them on the 1 nets routed here.
+
+The other 826 markers are the ones that every ECO route reports on
+untouched clock wires against the rails; the base route left them and
+sign-off's routing check passes them.
+
+Sign-off
+--------
+
+``signoff run signoff/efpga_tile.toml`` (tile_variant eco), in groups, on
+the ECO database with the marker cleared (flow of commit 3f4e589):
+
+.. code-block:: text
+
+   --only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels -j 3
+                  (build/signoff/tile24_main)
+   PASS lock, placement, size, structure, equiv, grid, rtl, crossings,
+        electrical, parasitics, corners, clocks, sdc
+   PASS routing: no marker; it failed only on the pending rows for the V4
+        marker ("nothing fails under the pending row"), which are removed
+   OPEN slack: setup -15.8 ps in func and config at SS (34 of 13,272
+        endpoints, -0.1906 ns in all, the same path as tile-23's); hold
+        +6.3 ps, met in every mode and corner
+   OPEN constrained (1,179 loop arcs in func and config, 892 in shift and
+        capture) and exceptions (the cascade link bound matches no path),
+        on their tool rows, tried again with signoff 1.6d
+   N/A  macros, antenna (the kit has no antenna rules), levels
+
+   --only drc,lvs -j 2 (build/signoff/tile24_drc_lvs)
+   PASS lvs (40 s)
+   PASS drc (667 s, the deck on 36 of 88 windows): no rule broken; it
+        failed only on the pending row for V4.S.1-2-3, which is removed
+
+   figures: synth_cells 29,239, cell area 4,285.7 um2, wire 130,046 um,
+   setup -0.015758 ns, hold +0.006275 ns
+
+Before the marker was cleared (flow of commit c04dea8), the same first group
+failed routing on the V4 marker and the DRC on V4.S.1-2-3 at (63.54, 62.84)
+um, with every other figure as above.
+
+The project's own checks on the ECO database:
+
+.. code-block:: text
+
+   SCAN CHECK PASS: chains of 2,634 and 2,635 flops (0.04%), 6 lockup latches,
+     flops per phase 1,312 / 1,323 / 1,317 / 1,317, no flop off a chain
+   PHYSICAL TARGETS PASS: SLVT 4,996 of 31,320 (16.0%); hold buffers 685 cells,
+     49.9 of 4,285.7 um2 (1.17%); utilization 57.0%
+   fab_clk in func: phase trees' mean arrivals 301.7 to 345.4 ps (43.6 ps apart),
+     skew within a phase 46.4 to 81.7 ps
+   SEGMENTS FAIL (build/own/segments_tile24.rpt, SS): hop 88.4 ps of 100;
+     feed 524.3 of 400, link 286.3 of 250, through 629.4 of 550, capture
+     664.3 of 500, spine-out 172.0 of 140; launch, two hops and capture
+     1,121.9 of 1,078 ps
+
+Report excerpts (worst paths, congestion, scan) are in
+``runs/tile-24-reports.txt``, written by ``scripts/report_excerpts.sh``.

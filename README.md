@@ -13,69 +13,77 @@ staggered shift phases.
 
 ![Routed tile](doc/tile_routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit 58cea05, with one
-later change with its reason (see below). Both levels go from the RTL through
-scan, clock trees and routing to a GDS. Each level's final database is an
-ECO on its routed database: the tile's (tile-17) adds hold buffers and moves
-the cells of every path that missed setup to SLVT, and the top's (top-17)
-adds hold buffers at its last misses; the top is routed on the ECO tile's
-views and merged with its layout. `signoff run` has run on both final
-databases, check group by check group as listed below. At the top every
-check that ran passes except levels, which waits for the tile, and the gate
-simulation has not run; the tile misses setup. Every miss stands in
-`signoff/pending`. The routed top is in `doc/top_routed.png`.
+The routed tile (tile-24, its regions by cluster) is above; the routed top
+(top-19, its ECO database) is in `doc/top_routed.png`.
 
-**The RTL has moved past these figures.** Two changes followed them, each
-with its reason (see RTL freeze): the flop bank's D inputs are built from
-cells (commits 3723687, 0228545, 73bb6e1) and the frame engine holds an
-early enable until the lanes have taken the last frame (commit ac5b96d).
-The tile with the new flop bank has been routed (tile-21, tile-22,
-`runs/tile-20-21.rst`) but has no final database: tile-22's ECO stopped on
-one routing marker before its SLVT swaps. The top with the new frame engine
-(top-18, `runs/top-18.rst`, on tile-17's views) reached its ECO database
-and passes slack (setup +15.0 ps, hold +0.035 ps), LVS, equivalence and
-every other check of the first group except electrical (slew 0.3475 ns at
-up to five pins) and clocks (port skew 59.2 ps against 55.6 ps); its DRC,
-power, IR and gate simulation have not run. The sign-off table below is
-therefore that of tile-17 and top-17, on the RTL before these changes
-(commit 4a0c159).
+**Status: not signed off.** The RTL is frozen at commit 58cea05, with three
+later changes, each with its reason (see RTL freeze). Both levels go from
+the RTL through scan, clock trees and routing to a GDS, and each level's
+final database is an ECO on its routed database. Every figure below comes
+from tile-24 and top-19, both built from a clean build folder on the RTL of
+commit 73bb6e1 (the current RTL), the top with the flow of commit 484487f
+and the tile with that of commit 3f4e589, whose ECO script differs from
+484487f's only by a setting that the tile does not use, and
+`signoff run` has run on both final databases, check group by check group
+as listed below. Every miss stands in `signoff/pending`.
 
-The tile's figures come from tile-17 (`runs/tile-17.rst`, built with the
-flow of commit d2ae801); the top's from top-17 (`runs/top-17.rst`, built
-with the flow of commit 6455527 on the views and layout of tile-17's final
-database, `build/views/tile-17b`). `runs/runs.csv` has a row for every run.
-The top's final database is an ECO on its routed one: the routed top-17
-met setup in every mode and missed hold by 22.6 ps at FF at 9 endpoints, and
-the ECO put 18 buffers in front of the 7 that its own session saw and routed
-their 25 nets again (`make top-eco`). On the ECO database, sign-off's slack
-check passes at the top (setup +5.6 ps, hold +1.7 ps).
+- Tile-24 (`runs/tile-24.rst`) is tile-23 built again: the routed base
+  (`make tile-final`) and the ECO (`make tile-eco`), which adds 6 hold
+  buffers and moves the cells of every path that misses setup to SLVT, and
+  then routes the scan input buffer's net again in a session of its own,
+  which clears the last routing marker that the ECO's route left.
+- Top-19 (`runs/top-19.rst`) is placed, routed and mended on the views of
+  tile-24's routed base (`make tile-views`; same LEF as the ECO tile's),
+  with `make top-eco TILE_VIEWS=build/flow/efpga_tile/views`, and merged
+  with the ECO tile's layout. Sign-off reads the ECO tile's views and
+  layout (`make tile-eco-views`, the default in `signoff/efpga_top.toml`).
+
+What passes and what does not (details in the sign-off table and open items):
+
+- The tile passes every check of its first group but slack (setup -15.8 ps
+  in func and config at SS, 34 endpoints) and the two tool rows, and its
+  DRC and LVS pass. Its last routing marker, a V4 spacing that three tries
+  on tile-23 could not clear, is cleared by the ECO's own stage.
+- The top's ECO database meets setup in every mode (+13.7 ps) and hold in
+  func and config, passes port skew (34.4 ps against 55.6 ps, which top-18
+  missed), and passes every check of the first group but three: routing
+  (2 M2 shorts that the ECO's route left between two new hold buffers'
+  nets and lane nets), slack (hold -11.4 ps at FF in shift and capture, 4
+  endpoints from the input `ring_in_valid`, which the ECO's SDC does not
+  time against the scan clock) and electrical (slew up to 0.3344 ns
+  against 0.32 ns at 5 to 8 pins). Top-19's routed base database, before
+  the ECO, passes DRC and LVS and routing, and misses hold by 16.0 ps (at
+  up to 9 endpoints) and setup by 10.5 ps (at 1).
+- Not run on these databases: the tile's power and IR (its netlist
+  simulation build was killed for memory beside the top's ECO), the gate
+  simulation at either level. The top's power and IR use each tile's
+  power from tile-17.
 
 ## Sign-off
 
-| check | tile (tile-17) | top (top-17) |
+| check | tile (tile-24) | top (top-19) |
 |---|---|---|
-| lock, size, structure, placement, parasitics, corners, grid, routing, sdc, crossings, clocks, electrical | PASS | PASS |
+| lock, size, structure, placement, parasitics, corners, grid, sdc, crossings, clocks, electrical | PASS | PASS, except electrical: OPEN, slew up to 0.3344 ns against 0.32 ns at 5 to 8 pins in every mode and corner; clocks PASS (fab_clk port skew 34.4 ps against 55.6 ps; top-18 59.2 ps) |
+| routing | PASS (the ECO's last marker cleared by its own stage) | FAIL: 2 M2 shorts between new hold buffers' nets and lane nets, left by the ECO (the routed base has none: PASS) |
 | macros | not applicable | PASS |
 | equivalence, rtl | PASS | PASS (the tile `scan_in` pins held at 0 under `[[inserted]]`) |
 | constrained, exceptions | open on their tool rows | PASS |
-| slack | OPEN: setup -16.6 ps in func and config at SS (61 endpoints; tile-16: -142.1 ps, 559 endpoints); hold met in every mode | PASS: setup +5.6 ps (shift and capture at SS), hold +1.7 ps (shift and capture at FF), every mode and corner met (top-16: setup -19.0 ps, hold -15.9 ps) |
-| DRC, LVS | PASS | PASS (DRC 4,380 s, LVS 344 s) |
-| power and IR, virus workload | power PASS 11.18 mW at TT (tile-15: 10.98); IR PASS, 0.287% VDD, 0.249% VSS against 0.6% | power PASS 101.0 mW at TT, each tile's 11.18 mW added; IR PASS, 0.597% VDD, 0.615% VSS against 1.8% (top-15: 0.59%, 0.60%) |
-| power and IR, shift workload | power PASS 7.544 mW at TT (tile-16: 7.48); IR PASS, 0.117% VDD, 0.100% VSS against 0.6% | power PASS 65.56 mW at TT, each tile's 7.544 mW added; IR PASS, 0.398% VDD, 0.412% VSS against 1.8% (top-14, old grid: 0.92%, 1.22%) |
-| gate simulation | PASS: all nine bench runs on the synthesized and the final netlist, from three random starts and from all ones (72 runs, 7,770 s at `-j 6`) | not run (see open items) |
+| slack | OPEN: setup -15.8 ps in func and config at SS (34 of 13,272 endpoints); hold +6.3 ps, met in every mode and corner | FAIL: setup +13.7 ps, met in every mode; hold met in func and config (+1.1 ps), -11.4 ps at FF and -0.4 ps at TT in shift and capture (4 endpoints from `ring_in_valid`). Routed base: setup -10.5 ps, hold -16.0 ps |
+| DRC, LVS | PASS (DRC 667 s on 36 of 88 windows, LVS 40 s) | ECO database: not finished at this commit; routed base: PASS (DRC 3,030 s, LVS 288 s) |
+| power and IR, virus workload | not measured on tile-24 (the netlist simulation build was killed for memory); tile-17: power PASS 11.18 mW at TT, IR PASS 0.287% VDD, 0.249% VSS against 0.6% | power PASS 101.7 mW at TT, each tile's 11.176 mW (tile-17) added; IR PASS, 0.598% VDD, 0.615% VSS against 1.8% |
+| power and IR, shift workload | not run on tile-24; tile-17: power PASS 7.544 mW at TT, IR PASS 0.117% VDD, 0.100% VSS against 0.6% | power PASS 65.67 mW at TT, each tile's 7.544 mW (tile-17) added; IR PASS, 0.398% VDD, 0.412% VSS against 1.8% |
+| gate simulation | not run on tile-24 (tile-17: PASS, 72 runs) | not run |
 | levels | not applicable | OPEN: the tile has no passing whole run |
 | design, bench, coverage, mutants | PASS in CI on the RTL | PASS in CI on the RTL |
 
 The checks ran in groups, each with its own `--out` under `build/signoff`:
-for the tile (tile-17)
 `--only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels`,
-`--only drc,lvs`, `--only power,ir` with `-D workload=virus` and with
-`-D workload=shift`, and `--only gatesim`; for the top (top-17, `-D
-tile_views=build/views/tile-17b -D tile_gds=build/views/tile-17b/efpga_tile.gds
--D top_variant=eco`) the same first group with `crossings` and `levels`,
-then `--only equiv,rtl`, `--only drc,lvs` and `--only power,ir` with each workload. The
-constrained and exceptions tool rows were tried again on tile-17 with
-signoff 1.6d and fail as before.
+`--only drc,lvs`, and `--only power,ir` with `-D workload=virus` and with
+`-D workload=shift`, at each level with the defaults of its configuration
+(the ECO databases of both levels and the ECO tile's views and layout).
+The tile's figures are in `runs/tile-24.rst` and
+`runs/tile-24-reports.txt`, the top's in `runs/top-19.rst` and
+`runs/top-19-reports.txt`.
 
 ## Targets
 
@@ -83,28 +91,28 @@ signoff 1.6d and fail as before.
 |---|---|---|---|
 | pass-through throughput | 128 bits a cycle | 128 | bench `passthrough` |
 | SoC input to the far cluster flop of a row-0 tile | at most 4 cycles | 3 | bench `functions` |
-| switch-block hop, track to track, SS | at most 100 ps | 89.4 ps on the final tile (`scripts/segments.tcl`) | tile-17 |
+| switch-block hop, track to track, SS | at most 100 ps | 88.4 ps on the final tile (`scripts/segments.tcl`) | tile-24 |
 | one cycle, cluster flop through crossbar and one cone to the flop bank | met | +371.9 ps at SS on the placed tile, all 48 cluster and cone rows (`make cluster-path`) | tile-12 placement |
-| setup and hold, four modes, SS and FF | met | tile: setup -16.6 ps (func, config), hold met; top: setup +5.6 ps and hold +1.7 ps, met in every mode (see the sign-off table) | tile-17, top-17 |
+| setup and hold, four modes, SS and FF | met | tile: setup -15.8 ps (func, config), hold +6.3 ps; top: setup +13.7 ps, met in every mode; hold met in func and config, -11.4 ps in shift and capture at FF (see the sign-off table) | tile-24, top-19 |
 | clusters per tile | 9 to 15, whole rows of three | 12 | tile-01 |
-| tile cells | about 25,000 | 28,063 synthesized, 31,099 routed (fill, decap and taps aside) | tile-01, tile-14 |
-| top cells of its own | about 13,000 | 20,842 synthesized (sign-off's count), 24,841 routed (fill, decap, taps and the tiles aside; 2,034 of them hold buffers) | top-17 |
-| tile outline | 3:2 at 52% | 73.224 x 108.810 um, 51.9% at start, 56.5% routed | tile-12 |
+| tile cells | about 25,000 | 29,239 synthesized (sign-off's count), 31,320 in the final database (fill, decap and taps aside) | tile-24 |
+| top cells of its own | about 13,000 | 20,846 synthesized (sign-off's count), 25,303 in the final database (fill, decap, taps and the tiles aside; 2,152 of them hold buffers) | top-19 |
+| tile outline | 3:2 at 52% | 73.224 x 108.810 um, 51.9% at start (tile-12), 57.0% in the final database | tile-24 |
 | top die | | 196.182 x 493.830 um | top-07 |
 | channels between tiles | at most 10 um | 3.510 um | top-07 |
-| SLVT share | at most 28% of cells | 16.2% of the final tile (5,032 of 31,099, after the ECO's swaps); 1.2% of the top (301 of 24,841) | tile-17, top-17 |
-| hold buffers | under 8% of cell area | tile 1.66% (963 buffers with the ECO's own, 70.3 of 4,247.2 um2); top 6.09% (2,034 cells, 207.4 of 3,404.1 um2; top-16 11.57%) | tile-17, top-17 |
-| static IR drop | 3% per rail, shared between the levels | tile (share 0.6%): virus 0.287% VDD, 0.249% VSS; shift 0.117% VDD, 0.100% VSS. Top (share 1.8%), each tile's power added: virus 0.597% VDD, 0.615% VSS; shift 0.398% VDD, 0.412% VSS | tile-17, top-17 |
-| scan chains | 16, balanced within 5% | tile chains 2,634 and 2,635 flops with six lockup latches; top chains 2,895 to 2,898 (0.10%), scan check PASS at both levels | tile-17, top-17 |
-| flops per phase in a tile | within 1% | 1,312 / 1,323 / 1,317 / 1,317 | tile-12 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 | tile 26/30 and 20/20, top 28/30 and 19/20 | sign-off mutants |
-| shift simulation through every chain | passes on the final netlist | PASS: all 16 chains of the routed top with the ECO tile's netlist, 2,099 bits over 3,026 cycles, no error (`scripts/shift_sim.sh`) | top-17 |
+| SLVT share | at most 28% of cells | 16.0% of the final tile (4,996 of 31,320, after the ECO's swaps); 2.0% of the top (509 of 25,303) | tile-24, top-19 |
+| hold buffers | under 8% of cell area | tile 1.17% (685 buffers with the ECO's own, 49.9 of 4,285.7 um2); top 6.33% (2,152 cells, 219.0 of 3,461.0 um2) | tile-24, top-19 |
+| static IR drop | 3% per rail, shared between the levels | tile (share 0.6%), tile-17: virus 0.287% VDD, 0.249% VSS; shift 0.117% VDD, 0.100% VSS (not run on tile-24). Top (share 1.8%), each tile's power from tile-17 added: virus 0.598% VDD, 0.615% VSS; shift 0.398% VDD, 0.412% VSS | tile-17, top-19 |
+| scan chains | 16, balanced within 5% | tile chains 2,634 and 2,635 flops with six lockup latches; top chains 2,895 to 2,898 (0.10%), scan check PASS at both levels | tile-24, top-19 |
+| flops per phase in a tile | within 1% | 1,312 / 1,323 / 1,317 / 1,317 (scan check) | tile-24 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, CI at 3f4e589 |
+| mutants caught | 85% of 30, 70% of 20 | tile 26/30 and 20/20, top 28/30 and 19/20 | sign-off mutants, CI at 3f4e589 |
+| shift simulation through every chain | passes on the final netlist | PASS: all 16 chains of the top's ECO netlist with the ECO tile's netlist, 2,096 bits over 3,026 cycles, no error (`scripts/shift_sim.sh`) | top-19 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 58cea05, the last commit that touched `rtl/`.
-That commit masked `soc_cfg_done` in test mode, after the tile's gate
+The RTL was frozen at commit 58cea05, then the last commit that touched
+`rtl/`. That commit masked `soc_cfg_done` in test mode, after the tile's gate
 simulation from a random start found it high during shift.
 Coverage is on in CI from here. A later change to the RTL needs a reason
 from a report, a review or a failing test, and names it in its commit.
@@ -142,71 +150,83 @@ Two more changes have followed, after tile-17 and top-17:
   with 8 errors, as it must.
 
 The bench passes all ten runs on this RTL. CI's test command (`.ci/run`)
-passed on it at commit e14b532 in a clean checkout with an empty HOME (15
-steps, 0 failed), its sign-off groups (lock, design, bench, coverage,
-mutants) included at both levels, with the same mutant survivors as listed
-under open items.
+passed on it at commit 3f4e589 in a clean checkout with an empty HOME on a
+new machine (15 steps, 0 failed), its sign-off groups (lock, design, bench,
+coverage, mutants) included at both levels, with the same mutant survivors
+as listed under open items.
 
 ## Open items
 
 Each stands in `signoff/pending` with its figure.
 
-- **Tile setup** (rows `tile_setup`, `efpga_tile:slack:setup/*`): -16.6 ps
-  in func and config at SS, 61 endpoints (tile-17; -142.1 ps and 559
-  endpoints on tile-16). They are capture segments into the flop banks, 18
-  cells from a switch-block cut to a flop bank flop against the 480 ps
-  bound. The ECO has moved every cell on the failing paths to SLVT, and a
-  larger drive gained 1.0 ps. A fourth try (tile-18, `runs/tile-18.rst`)
-  found an x1 driver with five or six loads on 58 of the 59 worst paths,
-  all of whose loads miss too, so no load can be split off; XNOR2x2 in
-  place of the cone's XNOR2x1 gained 1.9 ps. What is left needs fewer
-  stages between the cut and the flop bank, which is a change to the RTL.
-  That change is made (see RTL freeze): the routed base's capture segments
-  went from -142.1 ps (tile-16) to -115.5 ps (tile-22), ahead of the ECO
-  that took tile-16's to -16.6 ps, but tile-22 also missed by 129.6 ps on
-  route_en into one switch block's cut gates (an INVx4 with 136 ps of
-  slew), and its ECO stopped on a routing marker, so no final database
-  with the new flop bank exists yet.
-- **Flat timing** (row `flat_timing`): on the top's ECO database with
-  tile-17, func at SS misses by 208.1 ps inside the tiles, config at SS by
-  261.0 ps, and shift and capture at SS by 0.7 ps on a path from the frame
-  engine on phase 3 into a tile's `cfg_shift_q` on phase 0 (top-16: 45.4);
-  hold is met at FF in every mode. In func, paths from the configuration lane flops are
-  no longer timed: the bench's configuration monitor (`make bench`, in CI)
-  fails any run in which a lane flop changes at a `fab_clk` edge with
-  `route_en` high before or after it, and checked 10,081 such edges over the
-  nine runs. The remaining func misses are spine routes from the I/O band's
-  input registers and from one tile's track output registers into another
+- **Tile setup** (rows `tile_setup`, `efpga_tile:slack:setup/*`): -15.8 ps
+  in func and config at SS, 34 of 13,272 endpoints, -0.19 ns in all
+  (tile-24, the same as tile-23; tile-17 on the freeze's flop bank: -16.6
+  ps, 61 endpoints). They are capture segments from a switch-block cut
+  through a connection block, the crossbar and one cone into a flop bank
+  flop, against the 480 ps bound, every cell in SLVT. Six tries are
+  recorded in the row: SLVT swaps, larger drives, setup repair after the
+  tree, splitting loads, XNOR2x2, and the RTL change of the flop bank,
+  which takes the bank's part from 94 to 76 ps. What is left is a cone's
+  last XNOR2x1 with seven loads (103 ps of slew) and the depth of the
+  route from the cut; that needs a shallower element or a cut nearer the
+  flop bank.
+- **Top ECO route** (rows `efpga_top:routing:shorts`,
+  `efpga_top:routing:rules/Short/M2`): the ECO's two route passes left 2
+  M2 shorts on its own hold buffers' nets, which it lets through as 2 of
+  its 4 allowed markers. Routing those nets again in a session of their
+  own, as the tile's clearing stage does, has not been tried at the top.
+  Two earlier tries of top-19's ECO failed: slew buffers at 88 pins left
+  596 markers on the nets they routed, and a route started again in the
+  same session after the router stopped on a pin without access (DRT-1231)
+  ended its first pass with 1,306 markers (`runs/top-19.rst`).
+- **Top hold in shift and capture** (rows `efpga_top:slack:hold/shift/*`,
+  `efpga_top:slack:hold/capture/*`): -11.4 ps at FF from the input
+  `ring_in_valid` into the ring node's `wait_header_q`, 4 endpoints. The
+  ECO repairs hold under the flow SDC, which times the ring ports against
+  `ring_clk`; in shift and capture they are timed against `scan_clk_3`.
+- **Top slew** (row `efpga_top:electrical:slew/*`): up to 0.3344 ns
+  against 0.32 ns at 5 to 8 pins, worst at a lane clock gate's test
+  enable (top-18: 0.3475 ns).
+- **Flat timing** (row `flat_timing`): on top-19 with tile-24 (`make flat-timing`, both
+  netlists and each tile's SPEF), func at SS misses by 201.6 ps inside the
+  tiles (top-17: 208.1), config at SS by 253.8 ps, shift and capture at SS
+  by 53.8 ps from the frame engine's `cfg_data[30]` on phase 3 into a
+  tile's `cfg_data_q[30]` on phase 0 (top-17: 0.7 ps), and hold at FF in
+  shift and capture by 8.1 ps at the `ring_in_valid` path of the top's
+  hold row; func and config meet hold at FF. In func, paths from the
+  configuration lane flops are not timed: the bench's configuration
+  monitor (`make bench`, in CI) fails any run in which a lane flop changes
+  at a `fab_clk` edge with `route_en` high before or after it. The
+  remaining func misses are spine routes from the I/O band's input
+  registers and from one tile's track output registers into another
   tile's flop bank through a bypassed track input.
-- **Configuration enable timing**: closed in the RTL (commit ac5b96d, see
-  RTL freeze); the rule for the host in the interface description is
-  replaced by the frame engine's own wait. Only top-18 carries it.
-- **Top-18** (rows `efpga_top:electrical:slew/*`,
-  `efpga_top:clocks:port_skew/*`): the top on the current RTL misses slew
-  at up to five lane pins (0.3475 ns against 0.32) and fab_clk port skew
-  (59.2 ps against 55.6); DRC, power, IR, gate simulation and the
-  project's own checks have not run on it. Top-17 passed both checks.
-- **Tile ECO route**: on tile-19 and tile-22 the ECO's two route passes
-  left one marker on the hold buffers' own nets and the stage stopped
-  before its SLVT swaps (FLW-0989); tile-17's passed. More route passes for
-  the tile's ECO have not been tried.
-- **Gate simulation at the top**: not run on top-17. A run is 72
-  simulations, and their builds did not fit beside this stop's routing and
-  ECO in memory. The tile's gate simulation passes on tile-17.
-- **Top clock tree**: phase 0's tree still spreads over 164.8 ps once routed
-  (533.6 to 698.4 ps, top-17), because 12 registers behind far-register
-  splits stay late (up to 753 ps at the tree stage); hold repair covers them
-  with buffers. Phase 3's spread is 57.0 ps.
+- **Gate simulation**: the tile's passes on tile-17 (72 runs); it has not
+  run on tile-24, nor on any top, since each of its netlist builds takes
+  over 15 GB and did not fit beside the routing runs.
+- **Power of the tile**: not measured on tile-24: sign-off's power and IR run
+  for the virus workload was killed for memory after 75 minutes of
+  compiling the netlist simulation beside the top's ECO, and the shift
+  workload was not started. The top's power and IR add each tile's power
+  from tile-17 (11.176 mW virus, 7.544 mW shift at TT), whose cells and
+  flop bank differ from tile-24's.
+- **Top clock tree**: fab_clk at the top's registers spreads over 649.0 to
+  709.9 ps at the tree stage (top-19; top-18: 645.3 to 749.5), and port
+  skew passes. Phase 0's tree at the lane flops still spreads over 97.4 ps
+  once routed (547.5 to 644.9 ps, `make physical-targets`); hold repair
+  covers the early ones with buffers (2,152 cells, 6.33% of the top's cell
+  area).
 - **One-cycle cluster path**: `make cluster-path` ran for three and a half
-  hours on tile-17's final database in this stop, after two hours in the
-  last, without a verdict, and was stopped; its figure in the targets table
-  is still tile-12's placement.
-- **Segments** (row `segments`): the hop meets its 100 ps (89.4 ps on
-  tile-17), and five classes are over their budgets on the final tile.
+  hours on tile-17's final database without a verdict and was stopped; its
+  figure in the targets table is still tile-12's placement.
+- **Segments** (row `segments`): the hop meets its 100 ps (88.4 ps on
+  tile-24), and five classes are over their budgets on the final tile
+  (feed, link, through, capture, spine-out).
 - **Tool rows**: the timer breaks the fabric's loops at arcs of its own
-  choice (`constrained`), and those breaks leave the cascade link bound with
-  no timed path (`exceptions`); tried again on tile-17 with signoff 1.6d.
-  `scripts/segments.tcl` stands in.
+  choice (`constrained`: 1,179 arcs in func and config, 892 in shift and
+  capture), and those breaks leave the cascade link bound with no timed
+  path (`exceptions`); tried again on tile-24 with signoff 1.6d, with the
+  same result. `scripts/segments.tcl` stands in.
 - The locked planned sizes (50,000 cells for a tile and 26,000 for the top)
   are twice the requirements' 25,000 and 13,000 (row `locked_sizes`).
 - Mutant survivors that want better tests: a lane clock gate's test enable
@@ -214,14 +234,14 @@ Each stands in `signoff/pending` with its figure.
   stuck at 0 (tile); a connection-block code that no sweep selects, the
   link cut enable, and stage 1 of the fab-side ring reset synchronizer
   stuck at 1 (top).
-- The ECO counts routing markers only on the nets that it routed again.
-  Tile-17's second try showed that this count can stay at zero while the
-  router leaves shorts on other nets; sign-off's routing and LVS checks
-  found them. The count has not been widened.
-- Until top-17 the physical target check counted only the resizer's
-  `hold<number>` buffers, and left out the repair's own `hold_tail` and the
-  ECO's `eco_hold` buffers. It now counts all three (tile-17: 1.64% before,
-  1.66% with them).
+- The ECO counts routing markers only on the nets that it routed again;
+  the clearing stage also fails on any rise of the die's count. Tile-17's
+  second try showed that the ECO's count can stay at zero while the router
+  leaves shorts on other nets; sign-off's routing and LVS checks found
+  them.
+- The tile's marker clearing names its net and its obstruction in
+  `mk/tile.mk`, for this routed base; a new base needs them read again
+  from the ECO's log.
 
 ## Tools
 
@@ -250,10 +270,11 @@ make bench             # every bench run on the RTL
 make tile-place        # the tile through placement, with its scan chains
 make tile-final        # the tile through the clock trees and routing to GDS
 make tile-views        # the routed tile's LEF and Liberty, one corner a session
-make tile-eco          # the ECO on the routed tile (hold buffers, then SLVT on failing paths), the tile's final database
+make tile-eco          # the ECO on the routed tile (hold buffers, SLVT on failing paths, the last marker's net routed again), the tile's final database
 make tile-eco-views    # the ECO tile's LEF and Liberty, one corner a session
 make top-final         # the top to GDS, on the ECO tile's views
 make top-eco           # the ECO on the routed top (hold buffers, then SLVT on failing paths), the top's final database
+                       # top-19: make top-eco TILE_VIEWS=build/flow/efpga_tile/views (the routed base tile's views)
 make signoff           # both levels from the sources, sign-off and own checks
 make handoff           # GDS, netlist, SPEF, LEF, Liberty and SDC in build/handoff
 make own-cases         # the own checks on their bad inputs
