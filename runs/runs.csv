@@ -89,3 +89,4 @@ top-19,top,ECO second try (no slew buffers; DRT-1231 then a route started again 
 top-19,top,ECO (18 cells; net1218 routed again from the start; 2 M2 shorts on its nets let through),11.3,0,1.1,,689,,25311,484487f
 top-19,top,sign-off on the routed base database (DRC and LVS pass; hold and setup miss; slew over),-10.5,,-16.0,0,0,3459.7,25285,484487f
 top-19,top,sign-off on the ECO database (routing fails on 2 shorts; hold misses in shift and capture; slew over),13.7,,-11.4,0,2,3461.0,25303,484487f
+top-19,top,DRC and LVS on the ECO database (DRC passes; LVS fails on the 2 shorts),13.7,,-11.4,0,0,3461.0,25303,484487f

@@ -129,7 +129,7 @@ the DRC and LVS also on the routed base (``-D top_variant=base``):
 
    --only drc,lvs -j 3
    base (build/signoff/top19base_drc_lvs): PASS drc (3,030 s), PASS lvs (288 s)
-   ECO (build/signoff/top19_drc_lvs): not finished at this commit
+   ECO (build/signoff/top19_drc_lvs): PASS drc (3,064 s); FAIL lvs (299 s), the 2 shorts
 
    --only power,ir -j 2, each tile's power from tile-17 (signoff/power)
    virus (build/signoff/top19_virus_pi): PASS power 101.7 mW at TT; PASS ir

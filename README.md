@@ -48,7 +48,7 @@ What passes and what does not (details in the sign-off table and open items):
   func and config, passes port skew (34.4 ps against 55.6 ps, which top-18
   missed), and passes every check of the first group but three: routing
   (2 M2 shorts that the ECO's route left between two new hold buffers'
-  nets and lane nets), slack (hold -11.4 ps at FF in shift and capture, 4
+  nets and lane nets, which LVS also finds; DRC passes), slack (hold -11.4 ps at FF in shift and capture, 4
   endpoints from the input `ring_in_valid`, which the ECO's SDC does not
   time against the scan clock) and electrical (slew up to 0.3344 ns
   against 0.32 ns at 5 to 8 pins). Top-19's routed base database, before
@@ -69,7 +69,7 @@ What passes and what does not (details in the sign-off table and open items):
 | equivalence, rtl | PASS | PASS (the tile `scan_in` pins held at 0 under `[[inserted]]`) |
 | constrained, exceptions | open on their tool rows | PASS |
 | slack | OPEN: setup -15.8 ps in func and config at SS (34 of 13,272 endpoints); hold +6.3 ps, met in every mode and corner | FAIL: setup +13.7 ps, met in every mode; hold met in func and config (+1.1 ps), -11.4 ps at FF and -0.4 ps at TT in shift and capture (4 endpoints from `ring_in_valid`). Routed base: setup -10.5 ps, hold -16.0 ps |
-| DRC, LVS | PASS (DRC 667 s on 36 of 88 windows, LVS 40 s) | ECO database: not finished at this commit; routed base: PASS (DRC 3,030 s, LVS 288 s) |
+| DRC, LVS | PASS (DRC 667 s on 36 of 88 windows, LVS 40 s) | ECO database: DRC PASS (3,064 s), LVS FAIL on the 2 shorts; routed base: PASS (DRC 3,030 s, LVS 288 s) |
 | power and IR, virus workload | not measured on tile-24 (the netlist simulation build was killed for memory); tile-17: power PASS 11.18 mW at TT, IR PASS 0.287% VDD, 0.249% VSS against 0.6% | power PASS 101.7 mW at TT, each tile's 11.176 mW (tile-17) added; IR PASS, 0.598% VDD, 0.615% VSS against 1.8% |
 | power and IR, shift workload | not run on tile-24; tile-17: power PASS 7.544 mW at TT, IR PASS 0.117% VDD, 0.100% VSS against 0.6% | power PASS 65.67 mW at TT, each tile's 7.544 mW (tile-17) added; IR PASS, 0.398% VDD, 0.412% VSS against 1.8% |
 | gate simulation | not run on tile-24 (tile-17: PASS, 72 runs) | not run |
@@ -172,7 +172,7 @@ Each stands in `signoff/pending` with its figure.
   route from the cut; that needs a shallower element or a cut nearer the
   flop bank.
 - **Top ECO route** (rows `efpga_top:routing:shorts`,
-  `efpga_top:routing:rules/Short/M2`): the ECO's two route passes left 2
+  `efpga_top:routing:rules/Short/M2`, `efpga_top:lvs:shorts`): the ECO's two route passes left 2
   M2 shorts on its own hold buffers' nets, which it lets through as 2 of
   its 4 allowed markers. Routing those nets again in a session of their
   own, as the tile's clearing stage does, has not been tried at the top.
