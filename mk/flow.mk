@@ -125,6 +125,10 @@ tile-abstract: $(TILE_RESULTS)/efpga_tile.lef
 # and defines count, so a change to the bench alone reruns nothing. The
 # netlist does not depend on the views, but the database from 1_synth on
 # holds the tile's LEF, so new views rerun the flow from there.
+# The ECO's own constraints (constraints/efpga_top/eco.sdc) are read by the
+# ECO alone, so they rerun nothing before it.
+TOP_FLOW_CONSTRAINTS = $(filter-out constraints/efpga_top/eco.sdc,$(wildcard constraints/efpga_top/*.sdc))
+
 $(TOP_STAMPS)/yosys.sha: flow-force
 	$(call write_stamp,$(call design_files,efpga_top),$(TOP_CONFIG),DESIGN SYNTHESIS,$(FLOW_SYNTH_DONT_USE) $(call design_keys,efpga_top))
 
@@ -133,7 +137,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/yosys.sha | $(TILE_VIEWS)/efpga_tile.l
 
 $(TOP_STAMPS)/synth.sha: $(TOP_STAMPS)/yosys.sha flow-force | $(TILE_VIEWS)/efpga_tile.lef
 	$(call write_stamp,$(TOP_STAMPS)/yosys.sha flow/common/synth_scan.tcl flow/common/scan_flops.tcl \
-	  $(wildcard constraints/efpga_top/*.sdc) $(TOP_SDC) $(TOP_TILE_VIEWS),$(TOP_CONFIG),DESIGN,)
+	  $(TOP_FLOW_CONSTRAINTS) $(TOP_SDC) $(TOP_TILE_VIEWS),$(TOP_CONFIG),DESIGN,)
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha | $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc

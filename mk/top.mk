@@ -82,18 +82,34 @@ TOP_VARIANTS = $(TOP_WORK)/results/asap7/efpga_top
 top_orfs_variant = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(TOP_ORFS)) \
 	ECO_SOURCE=$(abspath $(TOP_RESULTS))
 
-TOP_ECO_SETTINGS = ECO_SDC=$(TOP_SDC) ECO_HOLD_BUFFERS=12 ECO_HOLD_SETUP_KEEP=20 ECO_ROUTE_PASSES=2 \
-	ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=4 ECO_ROUTE_AGAIN_NETS=net1218
+# The ECO times under constraints/efpga_top/eco.sdc, the flow SDC with the
+# ring ports also against scan_clk_3: top-19's ECO, under the flow SDC, did
+# not see ring_in_valid's hold miss in shift and capture (-11.4 ps at FF).
+# wire1179, the repeater of test_mode to 20 lane clock gates, sits at the
+# south end of its loads, which reach 98 um north of it on its routed net,
+# and top-19 missed the slew limit by up to 14.4 ps at the far ones (its
+# own output slew is 14 ps: the wire makes the rest); the ECO moves it to
+# the centre of its loads (ECO_MOVE_PATTERN), which halves the longest
+# wire from it, and routes its nets again. The name is that of the routed
+# base of top-19's flow, which the ECO starts from.
+# After the ECO, every net it routed that a marker of its route names is
+# routed again in a session of its own (flow/common/eco_clear.tcl,
+# ECO_CLEAR_MARKED): top-19's ECO left two M2 shorts between its hold
+# buffers' nets and lane nets.
+TOP_ECO_SETTINGS = ECO_SDC=constraints/efpga_top/eco.sdc ECO_HOLD_BUFFERS=12 ECO_HOLD_SETUP_KEEP=20 ECO_ROUTE_PASSES=2 \
+	ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=4 ECO_ROUTE_AGAIN_NETS=net1218 \
+	ECO_MOVE_PATTERN=wire1179 ECO_MOVE_DISTANCE=60 ECO_CLEAR_MARKED=1
 
 # The ECO reruns when its scripts, constraints or settings change in
 # content, or when the routed base is made again.
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/final.sha flow-force
 	$(call write_stamp,$(TOP_STAMPS)/final.sha flow/common/eco_hold.tcl flow/common/eco_setup.tcl \
-	  $(wildcard constraints/efpga_top/*.sdc) $(TOP_SDC),$(TOP_CONFIG),,$(TOP_ECO_SETTINGS))
+	  flow/common/eco_clear.tcl $(wildcard constraints/efpga_top/*.sdc) $(TOP_SDC),$(TOP_CONFIG),,$(TOP_ECO_SETTINGS))
 
 $(TOP_VARIANTS)/eco/6_final.odb: $(TOP_STAMPS)/eco.sha | $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	$(call top_orfs_variant,eco) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call top_orfs_variant,eco) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=flow/common/eco_clear.tcl RUN_LOG_NAME_STEM=6_0_eco_clear
 	$(call top_orfs_variant,eco) do-6_report
 
 $(TOP_STAMPS)/eco_gds.sha: $(TOP_STAMPS)/eco.sha flow-force

@@ -13,14 +13,27 @@
 # the M5 track under the staircase obstructed, the net goes round it on
 # tracks two and more apart (runs/tile-24.rst).
 #
+# With ECO_CLEAR_MARKED=1, every net that the ECO routed (the list that
+# flow/common/eco_hold.tcl writes) and that a marker of the ECO's route names
+# is routed again as well. The top's ECO on top-19 left two M2 shorts, each
+# between a new hold buffer's net and a lane net, which sign-off's routing
+# check and LVS then found; the nets differ from run to run, so the top
+# names none and takes them from the markers.
+#
 # The stage fails when a named net or layer is missing, when the router's
-# report cannot be read, when a marker remains on a net routed here, or
-# when the die has more markers than the ECO's route left.
+# report or the ECO's list of nets cannot be read, when a marker remains on
+# a net routed here, or when the die has more markers than the ECO's route
+# left.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-if {![info exists ::env(ECO_CLEAR_NETS)] || [string trim $::env(ECO_CLEAR_NETS)] eq ""} {
+set named {}
+if {[info exists ::env(ECO_CLEAR_NETS)]} {
+  set named [string trim $::env(ECO_CLEAR_NETS)]
+}
+set marked [expr {[info exists ::env(ECO_CLEAR_MARKED)] && $::env(ECO_CLEAR_MARKED)}]
+if {$named eq "" && !$marked} {
   utl::info FLW 922 "ECO clear: no net named, the ECO's database stays as it is."
   exit
 }
@@ -44,14 +57,44 @@ proc marker_list {path} {
   }
   return $markers
 }
-set before [expr {[llength [marker_list $::env(REPORTS_DIR)/eco_route_drc.rpt]] / 4}]
+set eco_markers [marker_list $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set before [expr {[llength $eco_markers] / 4}]
+
+# NETS FROM THE MARKERS
+set names $named
+if {$marked} {
+  set list_path $::env(REPORTS_DIR)/eco_routed_nets.txt
+  if {![file readable $list_path]} {
+    utl::error FLW 938 "ECO clear: the ECO's list of routed nets $list_path cannot be read."
+  }
+  set list_file [open $list_path]
+  set routed [dict create]
+  foreach name [split [read $list_file] \n] {
+    if {$name ne ""} {
+      dict set routed $name 1
+    }
+  }
+  close $list_file
+  foreach {match kind sources box} $eco_markers {
+    foreach origin $sources {
+      set name [string map {\\ ""} [string range $origin 4 end]]
+      if {[string match net:* $origin] && [dict exists $routed $name] && [lsearch -exact $names $name] < 0} {
+        lappend names $name
+        utl::info FLW 939 "ECO clear: net $name routed again for its marker: $kind, $box"
+      }
+    }
+  }
+  if {[llength $names] == 0} {
+    utl::info FLW 940 "ECO clear: no marker on the nets that the ECO routed, the ECO's database stays as it is."
+    exit
+  }
+}
 
 source $::env(PLATFORM_DIR)/fastroute.tcl
 remove_fillers
 global_route -start_incremental
 
-set names {}
-foreach name $::env(ECO_CLEAR_NETS) {
+foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     utl::error FLW 925 "ECO clear: no net $name."
@@ -59,7 +102,6 @@ foreach name $::env(ECO_CLEAR_NETS) {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  lappend names $name
 }
 
 set obstructions {}

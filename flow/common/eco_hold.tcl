@@ -358,6 +358,11 @@ if {$repair} {
     }
   }
   utl::info FLW 986 "ECO: $markers routing markers, $own of them on nets routed here."
+  # The nets routed here, one a line, for the clearing stage
+  # (flow/common/eco_clear.tcl, ECO_CLEAR_MARKED).
+  set routed_list [open $::env(REPORTS_DIR)/eco_routed_nets.txt w]
+  puts $routed_list [join [lsort [dict keys $reroute]] \n]
+  close $routed_list
   if {$markers == 0 && [string length [string trim $text]] > 0} {
     utl::error FLW 961 "ECO: the router's marker report could not be read."
   }
