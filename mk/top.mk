@@ -74,7 +74,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # after its two passes, most of them on the buffers' own nets and on the
 # configuration shift nets that they split (runs/top-19.rst).
 # As at the tile, markers on the nets that the ECO routed are named in its
-# log; up to four are let through to sign-off's routing check and DRC.
+# log, and up to twelve are let through to the clearing stage below.
 # net1218, the scan enable of a group of lane flops, loses its wires before
 # the route: on top-19 the router found no access to one of its pins and
 # stopped (DRT-1231) on it in both of the ECO's first two tries.
@@ -95,9 +95,13 @@ top_orfs_variant = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(TOP_ORFS)) \
 # After the ECO, every net it routed that a marker of its route names is
 # routed again in a session of its own (flow/common/eco_clear.tcl,
 # ECO_CLEAR_MARKED): top-19's ECO left two M2 shorts between its hold
-# buffers' nets and lane nets.
+# buffers' nets and lane nets. The clearing stage fails on any marker left
+# on those nets, so the ECO lets up to twelve through to it: top-20's first
+# try, which allowed four, stopped on seven shorts on its nets (five at new
+# hold buffers by the ring node and the lanes, one between two ring node
+# nets, one on the moved repeater's net against a lane clock net on M4).
 TOP_ECO_SETTINGS = ECO_SDC=constraints/efpga_top/eco.sdc ECO_HOLD_BUFFERS=12 ECO_HOLD_SETUP_KEEP=20 ECO_ROUTE_PASSES=2 \
-	ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=4 ECO_ROUTE_AGAIN_NETS=net1218 \
+	ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=12 ECO_ROUTE_AGAIN_NETS=net1218 \
 	ECO_MOVE_PATTERN=wire1179 ECO_MOVE_DISTANCE=60 ECO_CLEAR_MARKED=1
 
 # The ECO reruns when its scripts, constraints or settings change in

@@ -223,10 +223,30 @@ foreach e {0 1 2 3} {
       set_field $cluster [expr {$enable_select_offset + 2 * $capture}] 2 0
     }
   }
+  # FULL TIMING FIRST
+  # Each query below is filtered (-from, -through, -to). With the arrivals of
+  # the new case analysis not yet found, each such query searched the whole
+  # tile from scratch: on the final databases of tile-17 (three and a half
+  # hours) and tile-24 (16 minutes) not one row came out. Found once here,
+  # the 72 queries of a round take about 50 ms each.
+  report_worst_slack -max -digits 1
   foreach check $::polarity_checks {
     lassign $check pin value cluster offset
     if {[sta::pin_sim_logic_value $pin] ne $value} {
       fail_now "$cluster bit $offset reads [sta::pin_sim_logic_value $pin] at [get_full_name $pin], not $value"
+    }
+  }
+
+  # The delay runs from the launching register's clock pin, so that the
+  # clock insertion is left out once the clocks are propagated. The clock
+  # arrivals are read here, ahead of the filtered queries: read between
+  # them, they start a search that frees the queries' paths.
+  set clock_arrival [dict create]
+  dict for {cluster flops} $banks {
+    dict for {k flop} $flops {
+      set clock_pin [get_pins -of_objects $flop -filter "lib_pin_name == CLK"]
+      if {[llength $clock_pin] != 1} { fail_now "[get_full_name $flop] has no CLK pin" }
+      dict set clock_arrival $cluster $k [get_property $clock_pin arrival_max_rise]
     }
   }
 
@@ -246,7 +266,7 @@ foreach e {0 1 2 3} {
         dict set pairs $launch,$capture 1
         set slack [ps [$end slack]]
         if {[dict exists $found $cluster] && [lindex [dict get $found $cluster] end] <= $slack} continue
-        set delay [expr {[ps [$end data_arrival_time]] - [ps [$end source_clk_latency]]}]
+        set delay [expr {[ps [$end data_arrival_time]] - [dict get $clock_arrival $cluster $launch]}]
         dict set found $cluster [list $launch $capture $delay [ps [$end data_required_time]] $slack]
       }
     }
@@ -268,7 +288,9 @@ note ""
 note "set by case analysis on the lane flops' QN pins of each cluster: the crossbar selects of the cone's six leaves\
   (each to its flop bank candidate), the cone's cascade enable off, and the data select and enable select (every\
   cycle) of the four flop bank registers that can load the cone; leaf and node inversions free"
-note "required time: 1,111 ps less the 33.3 ps setup uncertainty and the register's setup, with 5% OCV on the path"
+note "required time: 1,111 ps less the 33.3 ps setup uncertainty and the register's setup, with 5% OCV on the path;\
+  with a clock tree, the capture clock's insertion and the common path's pessimism are added to it, and the delay\
+  runs from the launching register's clock pin"
 lassign $worst cluster e leaf launch capture delay slack
 note [format "worst: %s cone %d leaf %d, flop_q\[%d\] to flop_q\[%d\], %.1f ps, slack %.1f ps" $cluster $e $leaf $launch \
   $capture $delay $slack]
