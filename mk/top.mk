@@ -92,32 +92,45 @@ top_orfs_variant = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(TOP_ORFS)) \
 # the centre of its loads (ECO_MOVE_PATTERN), which halves the longest
 # wire from it, and routes its nets again. The name is that of the routed
 # base of top-19's flow, which the ECO starts from.
-# After the ECO, every net it routed that a marker of its route names is
-# routed again in a session of its own (flow/common/eco_clear.tcl,
-# ECO_CLEAR_MARKED): top-19's ECO left two M2 shorts between its hold
-# buffers' nets and lane nets. The clearing stage fails on any marker left
-# on those nets, so the ECO lets up to twelve through to it: top-20's first
-# try, which allowed four, stopped on seven shorts on its nets (five at new
-# hold buffers by the ring node and the lanes, one between two ring node
-# nets, one on the moved repeater's net against a lane clock net on M4).
+# After the ECO, the clearing stage (flow/common/eco_clear.tcl,
+# ECO_CLEAR_MARKED) routes again, in a session of its own, every signal net
+# that a marker of the ECO's route names together with one of the ECO's
+# nets: top-19's ECO left two M2 shorts between its hold buffers' nets and
+# lane nets. The clearing stage fails on any marker left on those nets, so
+# the ECO lets up to twelve through to it: top-20's first try, which allowed
+# four, stopped on seven shorts on its nets (five at new hold buffers by the
+# ring node and the lanes, one between two ring node nets, one on the moved
+# repeater's net against a lane clock net on M4). In its second try the
+# clearing stage routed only the ECO's own seven nets again, and six of the
+# shorts came back in the same places, so it now takes the other nets too.
+# The ECO and the clearing stage are stages of their own: the clearing stage
+# starts from the ECO's database (6_0_eco.odb) and reruns alone when only
+# its script or settings change.
 TOP_ECO_SETTINGS = ECO_SDC=constraints/efpga_top/eco.sdc ECO_HOLD_BUFFERS=12 ECO_HOLD_SETUP_KEEP=20 ECO_ROUTE_PASSES=2 \
 	ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=12 ECO_ROUTE_AGAIN_NETS=net1218 \
-	ECO_MOVE_PATTERN=wire1179 ECO_MOVE_DISTANCE=60 ECO_CLEAR_MARKED=1
+	ECO_MOVE_PATTERN=wire1179 ECO_MOVE_DISTANCE=60
+TOP_CLEAR_SETTINGS = ECO_CLEAR_MARKED=1 ECO_CLEAR_INPUT=$(abspath $(TOP_VARIANTS))/eco/6_0_eco.odb
 
 # The ECO reruns when its scripts, constraints or settings change in
 # content, or when the routed base is made again.
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/final.sha flow-force
 	$(call write_stamp,$(TOP_STAMPS)/final.sha flow/common/eco_hold.tcl flow/common/eco_setup.tcl \
-	  flow/common/eco_clear.tcl $(wildcard constraints/efpga_top/*.sdc) $(TOP_SDC),$(TOP_CONFIG),,$(TOP_ECO_SETTINGS))
+	  $(wildcard constraints/efpga_top/*.sdc) $(TOP_SDC),$(TOP_CONFIG),,$(TOP_ECO_SETTINGS))
 
-$(TOP_VARIANTS)/eco/6_final.odb: $(TOP_STAMPS)/eco.sha | $(TOP_RESULTS)/6_final.odb
+$(TOP_VARIANTS)/eco/6_0_eco.odb: $(TOP_STAMPS)/eco.sha | $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	$(call top_orfs_variant,eco) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(call top_orfs_variant,eco) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=flow/common/eco_clear.tcl RUN_LOG_NAME_STEM=6_0_eco_clear
+	cp $(@D)/6_1_fill.odb $@
+
+$(TOP_STAMPS)/eco_clear.sha: $(TOP_STAMPS)/eco.sha flow-force
+	$(call write_stamp,$(TOP_STAMPS)/eco.sha flow/common/eco_clear.tcl,$(TOP_CONFIG),,$(TOP_CLEAR_SETTINGS))
+
+$(TOP_VARIANTS)/eco/6_final.odb: $(TOP_STAMPS)/eco_clear.sha | $(TOP_VARIANTS)/eco/6_0_eco.odb
+	$(call top_orfs_variant,eco) $(TOP_CLEAR_SETTINGS) run RUN_SCRIPT=flow/common/eco_clear.tcl RUN_LOG_NAME_STEM=6_0_eco_clear
 	$(call top_orfs_variant,eco) do-6_report
 
-$(TOP_STAMPS)/eco_gds.sha: $(TOP_STAMPS)/eco.sha flow-force
-	$(call write_stamp,$(TOP_STAMPS)/eco.sha $(TILE_GDS),$(TOP_CONFIG),DESIGN,)
+$(TOP_STAMPS)/eco_gds.sha: $(TOP_STAMPS)/eco_clear.sha flow-force
+	$(call write_stamp,$(TOP_STAMPS)/eco_clear.sha $(TILE_GDS),$(TOP_CONFIG),DESIGN,)
 
 $(TOP_VARIANTS)/eco/6_final.gds: $(TOP_STAMPS)/eco_gds.sha | $(TOP_VARIANTS)/eco/6_final.odb
 	$(call top_orfs_variant,eco) do-gds

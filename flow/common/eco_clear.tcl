@@ -13,12 +13,19 @@
 # the M5 track under the staircase obstructed, the net goes round it on
 # tracks two and more apart (runs/tile-24.rst).
 #
-# With ECO_CLEAR_MARKED=1, every net that the ECO routed (the list that
-# flow/common/eco_hold.tcl writes) and that a marker of the ECO's route names
-# is routed again as well. The top's ECO on top-19 left two M2 shorts, each
-# between a new hold buffer's net and a lane net, which sign-off's routing
-# check and LVS then found; the nets differ from run to run, so the top
-# names none and takes them from the markers.
+# With ECO_CLEAR_MARKED=1, every marker of the ECO's route that names a net
+# the ECO routed (the list that flow/common/eco_hold.tcl writes) has every
+# signal net it names routed again as well, the ECO's and the other. The
+# top's ECO on top-19 left two M2 shorts, each between a new hold buffer's
+# net and a lane net, which sign-off's routing check and LVS then found; the
+# nets differ from run to run, so the top names none and takes them from the
+# markers. Top-20's second try routed only the ECO's own nets again, and
+# the router put six of its seven shorts back in the same places against
+# the other nets' fixed wires, at pins that both reach (runs/top-20.rst).
+#
+# ECO_CLEAR_INPUT names the database to start from (the results folder's
+# 6_1_fill.odb unless given), so that the stage can run again on the ECO's
+# own database; it writes 6_1_fill.odb.
 #
 # The stage fails when a named net or layer is missing, when the router's
 # report or the ECO's list of nets cannot be read, when a marker remains on
@@ -38,7 +45,14 @@ if {$named eq "" && !$marked} {
   exit
 }
 
-read_db $::env(RESULTS_DIR)/6_1_fill.odb
+set input $::env(RESULTS_DIR)/6_1_fill.odb
+if {[info exists ::env(ECO_CLEAR_INPUT)] && $::env(ECO_CLEAR_INPUT) ne ""} {
+  set input $::env(ECO_CLEAR_INPUT)
+}
+if {![file readable $input]} {
+  utl::error FLW 941 "ECO clear: database $input cannot be read."
+}
+read_db $input
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -56,6 +70,20 @@ proc marker_list {path} {
     utl::error FLW 924 "ECO clear: marker report $path could not be parsed."
   }
   return $markers
+}
+# A marker names a net as the database does, with brackets and slashes
+# that are part of the name escaped (write_gray_q\[1\]); the escapes are
+# dropped only where the database has no such name.
+proc marker_net_name {block origin} {
+  set raw [string range $origin 4 end]
+  if {[$block findNet $raw] ne "NULL"} {
+    return $raw
+  }
+  set plain [string map {\\ ""} $raw]
+  if {[$block findNet $plain] ne "NULL"} {
+    return $plain
+  }
+  utl::error FLW 942 "ECO clear: no net $raw, which a marker names."
 }
 set eco_markers [marker_list $::env(REPORTS_DIR)/eco_route_drc.rpt]
 set before [expr {[llength $eco_markers] / 4}]
@@ -76,12 +104,27 @@ if {$marked} {
   }
   close $list_file
   foreach {match kind sources box} $eco_markers {
+    set marker_nets {}
+    set ours 0
     foreach origin $sources {
-      set name [string map {\\ ""} [string range $origin 4 end]]
-      if {[string match net:* $origin] && [dict exists $routed $name] && [lsearch -exact $names $name] < 0} {
-        lappend names $name
-        utl::info FLW 939 "ECO clear: net $name routed again for its marker: $kind, $box"
+      if {![string match net:* $origin]} {
+        continue
       }
+      set name [marker_net_name $block $origin]
+      lappend marker_nets $name
+      if {[dict exists $routed $name]} {
+        set ours 1
+      }
+    }
+    if {!$ours} {
+      continue
+    }
+    foreach name $marker_nets {
+      if {[[$block findNet $name] isSpecial] || [lsearch -exact $names $name] >= 0} {
+        continue
+      }
+      lappend names $name
+      utl::info FLW 939 "ECO clear: net $name routed again for its marker: $kind, $box"
     }
   }
   if {[llength $names] == 0} {
@@ -130,7 +173,7 @@ set own 0
 set markers [marker_list $drc_report]
 foreach {match kind sources box} $markers {
   foreach origin $sources {
-    if {[string match net:* $origin] && [lsearch -exact $names [string map {\\ ""} [string range $origin 4 end]]] >= 0} {
+    if {[string match net:* $origin] && [lsearch -exact $names [marker_net_name $block $origin]] >= 0} {
       incr own
       utl::info FLW 928 "ECO clear: marker on a net routed here: $kind, $sources, $box"
       break

@@ -350,7 +350,11 @@ if {$repair} {
   foreach {match kind sources box} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
     incr markers
     foreach origin $sources {
-      if {[string match net:* $origin] && [dict exists $reroute [string map {\\ ""} [string range $origin 4 end]]]} {
+      # The report names a net as the database does, escapes included
+      # (write_gray_q\[1\]); before top-20 the escapes were dropped, so a
+      # marker on a net with a bracket or slash in its name was not counted.
+      set raw [string range $origin 4 end]
+      if {[string match net:* $origin] && ([dict exists $reroute $raw] || [dict exists $reroute [string map {\\ ""} $raw]])} {
         incr own
         utl::info FLW 962 "ECO: marker on a net routed here: $kind, $sources, $box"
         break

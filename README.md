@@ -92,7 +92,7 @@ The tile's figures are in `runs/tile-24.rst` and
 | pass-through throughput | 128 bits a cycle | 128 | bench `passthrough` |
 | SoC input to the far cluster flop of a row-0 tile | at most 4 cycles | 3 | bench `functions` |
 | switch-block hop, track to track, SS | at most 100 ps | 88.4 ps on the final tile (`scripts/segments.tcl`) | tile-24 |
-| one cycle, cluster flop through crossbar and one cone to the flop bank | met | +371.9 ps at SS on the placed tile, all 48 cluster and cone rows (`make cluster-path`) | tile-12 placement |
+| one cycle, cluster flop through crossbar and one cone to the flop bank | met | +500.5 ps at SS on the final tile, all 48 cluster and cone rows, worst path 504.6 ps from the launching register's clock pin (`make cluster-path`; tile-12's placement: +371.9 ps) | tile-24 |
 | setup and hold, four modes, SS and FF | met | tile: setup -15.8 ps (func, config), hold +6.3 ps; top: setup +13.7 ps, met in every mode; hold met in func and config, -11.4 ps in shift and capture at FF (see the sign-off table) | tile-24, top-19 |
 | clusters per tile | 9 to 15, whole rows of three | 12 | tile-01 |
 | tile cells | about 25,000 | 29,239 synthesized (sign-off's count), 31,320 in the final database (fill, decap and taps aside) | tile-24 |
@@ -216,9 +216,11 @@ Each stands in `signoff/pending` with its figure.
   once routed (547.5 to 644.9 ps, `make physical-targets`); hold repair
   covers the early ones with buffers (2,152 cells, 6.33% of the top's cell
   area).
-- **One-cycle cluster path**: `make cluster-path` ran for three and a half
-  hours on tile-17's final database without a verdict and was stopped; its
-  figure in the targets table is still tile-12's placement.
+- **One-cycle cluster path**: met on tile-24's final database (+500.5 ps
+  at SS). Before commit c62f823 the check ran for three and a half hours
+  on tile-17's final database, and 16 minutes on tile-24's, without a row:
+  each of its filtered queries searched the whole tile from scratch until
+  the script updated the timing once after each round's case analysis.
 - **Segments** (row `segments`): the hop meets its 100 ps (88.4 ps on
   tile-24), and five classes are over their budgets on the final tile
   (feed, link, through, capture, spine-out).
