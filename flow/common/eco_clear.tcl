@@ -71,19 +71,19 @@ proc marker_list {path} {
   }
   return $markers
 }
-# A marker names a net as the database does, with brackets and slashes
-# that are part of the name escaped (write_gray_q\[1\]); the escapes are
-# dropped only where the database has no such name.
+# Read as a Tcl list, a marker's net names lose their escapes
+# (write_gray_q\[1\] becomes write_gray_q[1]), which the database keeps, so
+# a name is found by its spelling without escapes.
+set ::plain_names [dict create]
+foreach net [$block getNets] {
+  dict set ::plain_names [string map {\\ ""} [$net getName]] [$net getName]
+}
 proc marker_net_name {block origin} {
-  set raw [string range $origin 4 end]
-  if {[$block findNet $raw] ne "NULL"} {
-    return $raw
+  set plain [string map {\\ ""} [string range $origin 4 end]]
+  if {![dict exists $::plain_names $plain]} {
+    utl::error FLW 942 "ECO clear: no net [string range $origin 4 end], which a marker names."
   }
-  set plain [string map {\\ ""} $raw]
-  if {[$block findNet $plain] ne "NULL"} {
-    return $plain
-  }
-  utl::error FLW 942 "ECO clear: no net $raw, which a marker names."
+  return [dict get $::plain_names $plain]
 }
 set eco_markers [marker_list $::env(REPORTS_DIR)/eco_route_drc.rpt]
 set before [expr {[llength $eco_markers] / 4}]

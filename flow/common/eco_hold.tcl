@@ -347,14 +347,18 @@ if {$repair} {
   close $report
   set markers 0
   set own 0
+  set reroute_plain [dict create]
+  foreach name [dict keys $reroute] {
+    dict set reroute_plain [string map {\\ ""} $name] 1
+  }
   foreach {match kind sources box} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
     incr markers
     foreach origin $sources {
-      # The report names a net as the database does, escapes included
-      # (write_gray_q\[1\]); before top-20 the escapes were dropped, so a
-      # marker on a net with a bracket or slash in its name was not counted.
-      set raw [string range $origin 4 end]
-      if {[string match net:* $origin] && ([dict exists $reroute $raw] || [dict exists $reroute [string map {\\ ""} $raw]])} {
+      # Read as a Tcl list, the report's net names lose their escapes
+      # (write_gray_q\[1\] becomes write_gray_q[1]), while the database
+      # keeps them, so both are compared without; before top-20 a marker on
+      # a net with a bracket or slash in its name was not counted.
+      if {[string match net:* $origin] && [dict exists $reroute_plain [string map {\\ ""} [string range $origin 4 end]]]} {
         incr own
         utl::info FLW 962 "ECO: marker on a net routed here: $kind, $sources, $box"
         break
