@@ -90,3 +90,8 @@ top-19,top,ECO (18 cells; net1218 routed again from the start; 2 M2 shorts on it
 top-19,top,sign-off on the routed base database (DRC and LVS pass; hold and setup miss; slew over),-10.5,,-16.0,0,0,3459.7,25285,484487f
 top-19,top,sign-off on the ECO database (routing fails on 2 shorts; hold misses in shift and capture; slew over),13.7,,-11.4,0,2,3461.0,25303,484487f
 top-19,top,DRC and LVS on the ECO database (DRC passes; LVS fails on the 2 shorts),13.7,,-11.4,0,0,3461.0,25303,484487f
+top-20,top,ECO first try (ring ports against scan_clk_3; wire1179 moved; 7 shorts on its nets with 4 allowed; stopped),,,,,693,,,c9626e1
+top-20,top,ECO second try (12 allowed) and clearing stage on its own 7 nets (11 markers left on them; stopped),11.3,0,1.1,,697,,25328,c62f823
+top-20,top,clearing stage on both nets of each marker (14 nets; 0 markers left on them),11.3,0,1.1,,686,,25320,f7cde8e
+top-20,top,sign-off on the ECO database (routing, slack, electrical, DRC, LVS, power and IR pass; gatesim fails from random starts; levels open),15.6,,1.1,0,0,3462.2,25320,f7cde8e
+tile-24,tile,ECO run again with the flow of f7cde8e (final database identical); power and IR pass; cluster path passes,-15.8,-190,6.3,0,0,4285.7,31320,f7cde8e

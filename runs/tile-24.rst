@@ -108,3 +108,29 @@ The project's own checks on the ECO database:
 
 Report excerpts (worst paths, congestion, scan) are in
 ``runs/tile-24-reports.txt``, written by ``scripts/report_excerpts.sh``.
+
+Later checks on the same database (24 December, flow of commit f7cde8e)
+-----------------------------------------------------------------------
+
+Power and IR, each workload alone beside the top's ECO (the virus run of
+the first session had been killed for memory while compiling):
+
+.. code-block:: text
+
+   -D workload=virus --only power,ir -j 2 (build/signoff/tile24_virus_pi, 10,571 s,
+        most of it the netlist simulation's compile in two units of up to 14 GB)
+   PASS power 10.99 mW at TT on test=virus (tile-17: 11.18), 100% of 102,281
+        pins annotated; internal 5.31, switching 5.59, leakage 0.08 mW
+   PASS ir 0.226% VDD (1.58 mV), 0.275% VSS (1.92 mV) against 0.6%
+
+The one-cycle cluster path (``make cluster-path`` on the ECO database and
+its SPEF), after the script's full timing update per round (commit
+c62f823): the run before that change had printed no row after 16 minutes
+and was stopped.
+
+.. code-block:: text
+
+   CLUSTER PATH PASS: worst 504.6 ps, slack +500.5 ps at SS (func), all 48
+     cluster and cone rows; worst g_row[1].g_col[1] cone 2, flop_q[5] to
+     flop_q[2] (tile-12's placement: +371.9 ps)
+   make cluster-path-case: fails on the slow cone, as it must

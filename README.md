@@ -14,76 +14,67 @@ staggered shift phases.
 ![Routed tile](doc/tile_routed.png)
 
 The routed tile (tile-24, its regions by cluster) is above; the routed top
-(top-19, its ECO database) is in `doc/top_routed.png`.
+(top-20, its final database) is in `doc/top_routed.png`.
 
 **Status: not signed off.** The RTL is frozen at commit 58cea05, with three
 later changes, each with its reason (see RTL freeze). Both levels go from
 the RTL through scan, clock trees and routing to a GDS, and each level's
 final database is an ECO on its routed database. Every figure below comes
-from tile-24 and top-19, both built from a clean build folder on the RTL of
-commit 73bb6e1 (the current RTL), the top with the flow of commit 484487f
-and the tile with that of commit 3f4e589, whose ECO script differs from
-484487f's only by a setting that the tile does not use, and
+from tile-24 and top-20 on the RTL of commit 73bb6e1 (the current RTL), and
 `signoff run` has run on both final databases, check group by check group
 as listed below. Every miss stands in `signoff/pending`.
 
-- Tile-24 (`runs/tile-24.rst`) is tile-23 built again: the routed base
-  (`make tile-final`) and the ECO (`make tile-eco`), which adds 6 hold
-  buffers and moves the cells of every path that misses setup to SLVT, and
-  then routes the scan input buffer's net again in a session of its own,
-  which clears the last routing marker that the ECO's route left.
-- Top-19 (`runs/top-19.rst`) is placed, routed and mended on the views of
-  tile-24's routed base (`make tile-views`; same LEF as the ECO tile's),
-  with `make top-eco TILE_VIEWS=build/flow/efpga_tile/views`, and merged
+- Tile-24 (`runs/tile-24.rst`): the routed base (`make tile-final`) and the
+  ECO (`make tile-eco`), which adds 6 hold buffers and moves the cells of
+  every path that misses setup to SLVT, and then routes the scan input
+  buffer's net again in a session of its own. Built from a clean build
+  folder with the flow of commit 3f4e589; its ECO, run again with the flow
+  of commit f7cde8e, gave a final database identical in its SHA-256.
+- Top-20 (`runs/top-20.rst`): top-19's routed base (`runs/top-19.rst`,
+  flow of commit 484487f, placed and routed on the views of tile-24's
+  routed base, which have the ECO tile's LEF) with the ECO of commit
+  f7cde8e (`make top-eco TILE_VIEWS=build/flow/efpga_tile/views`), merged
   with the ECO tile's layout. Sign-off reads the ECO tile's views and
-  layout (`make tile-eco-views`, the default in `signoff/efpga_top.toml`).
+  layout (the defaults in `signoff/efpga_top.toml`).
 
 What passes and what does not (details in the sign-off table and open items):
 
 - The tile passes every check of its first group but slack (setup -15.8 ps
-  in func and config at SS, 34 endpoints) and the two tool rows, and its
-  DRC and LVS pass. Its last routing marker, a V4 spacing that three tries
-  on tile-23 could not clear, is cleared by the ECO's own stage.
-- The top's ECO database meets setup in every mode (+13.7 ps) and hold in
-  func and config, passes port skew (34.4 ps against 55.6 ps, which top-18
-  missed), and passes every check of the first group but three: routing
-  (2 M2 shorts that the ECO's route left between two new hold buffers'
-  nets and lane nets, which LVS also finds; DRC passes), slack (hold -11.4 ps at FF in shift and capture, 4
-  endpoints from the input `ring_in_valid`, which the ECO's SDC does not
-  time against the scan clock) and electrical (slew up to 0.3344 ns
-  against 0.32 ns at 5 to 8 pins). Top-19's routed base database, before
-  the ECO, passes DRC and LVS and routing, and misses hold by 16.0 ps (at
-  up to 9 endpoints) and setup by 10.5 ps (at 1).
-- Not run on these databases: the tile's power and IR (its netlist
-  simulation build was killed for memory beside the top's ECO), the gate
-  simulation at either level. The top's power and IR use each tile's
-  power from tile-17.
+  in func and config at SS, 34 endpoints) and the two tool rows; its DRC,
+  LVS, power and IR pass. Its gate simulation on tile-24 was still running
+  at this commit (tile-17's passed).
+- The top passes every check of its first group but levels, which waits
+  for the tile: routing (no short), slack (setup +15.6 ps, hold +1.1 ps, in
+  every mode and corner), electrical (slew at most 0.316 ns against 0.32),
+  clocks (fab_clk port skew 34.5 ps against 55.6 ps); DRC, LVS, power and
+  IR pass. Its gate simulation fails from random starts: the tiles run as
+  their RTL there, whose unconfigured loops have no delay.
 
 ## Sign-off
 
-| check | tile (tile-24) | top (top-19) |
+| check | tile (tile-24) | top (top-20) |
 |---|---|---|
-| lock, size, structure, placement, parasitics, corners, grid, sdc, crossings, clocks, electrical | PASS | PASS, except electrical: OPEN, slew up to 0.3344 ns against 0.32 ns at 5 to 8 pins in every mode and corner; clocks PASS (fab_clk port skew 34.4 ps against 55.6 ps; top-18 59.2 ps) |
-| routing | PASS (the ECO's last marker cleared by its own stage) | FAIL: 2 M2 shorts between new hold buffers' nets and lane nets, left by the ECO (the routed base has none: PASS) |
+| lock, size, structure, placement, parasitics, corners, grid, sdc, crossings, clocks, electrical | PASS | PASS; clocks: fab_clk port skew 34.5 ps against 55.6 ps; electrical: slew at most 0.316 ns against 0.32 ns (top-19: 0.3344 ns over) |
+| routing | PASS | PASS: 0 opens, 0 shorts (top-19: 2 M2 shorts left by its ECO) |
 | macros | not applicable | PASS |
 | equivalence, rtl | PASS | PASS (the tile `scan_in` pins held at 0 under `[[inserted]]`) |
 | constrained, exceptions | open on their tool rows | PASS |
-| slack | OPEN: setup -15.8 ps in func and config at SS (34 of 13,272 endpoints); hold +6.3 ps, met in every mode and corner | FAIL: setup +13.7 ps, met in every mode; hold met in func and config (+1.1 ps), -11.4 ps at FF and -0.4 ps at TT in shift and capture (4 endpoints from `ring_in_valid`). Routed base: setup -10.5 ps, hold -16.0 ps |
-| DRC, LVS | PASS (DRC 667 s on 36 of 88 windows, LVS 40 s) | ECO database: DRC PASS (3,064 s), LVS FAIL on the 2 shorts; routed base: PASS (DRC 3,030 s, LVS 288 s) |
-| power and IR, virus workload | not measured on tile-24 (the netlist simulation build was killed for memory); tile-17: power PASS 11.18 mW at TT, IR PASS 0.287% VDD, 0.249% VSS against 0.6% | power PASS 101.7 mW at TT, each tile's 11.176 mW (tile-17) added; IR PASS, 0.598% VDD, 0.615% VSS against 1.8% |
-| power and IR, shift workload | not run on tile-24; tile-17: power PASS 7.544 mW at TT, IR PASS 0.117% VDD, 0.100% VSS against 0.6% | power PASS 65.67 mW at TT, each tile's 7.544 mW (tile-17) added; IR PASS, 0.398% VDD, 0.412% VSS against 1.8% |
-| gate simulation | not run on tile-24 (tile-17: PASS, 72 runs) | not run |
+| slack | OPEN: setup -15.8 ps in func and config at SS (34 of 13,272 endpoints); hold +6.3 ps, met in every mode and corner | PASS: setup +15.6 ps (func and config at SS), +18.2 ps (shift and capture); hold +1.1 ps (SS, func and config), +2.0 ps (FF, shift and capture; top-19: -11.4 ps from `ring_in_valid`) |
+| DRC, LVS | PASS (DRC 667 s on 36 of 88 windows, LVS 40 s) | PASS (DRC 3,038 s, LVS 292 s) |
+| power and IR, virus workload | PASS: 10.99 mW at TT; IR 0.226% VDD, 0.275% VSS against 0.6% | PASS: 100.2 mW at TT, each tile's 10.987 mW (tile-24) added; IR 0.588% VDD, 0.605% VSS against 1.8% |
+| power and IR, shift workload | PASS: 7.584 mW at TT; IR 0.105% VDD, 0.105% VSS against 0.6% | PASS: 65.99 mW at TT, each tile's 7.584 mW (tile-24) added; IR 0.400% VDD, 0.414% VSS against 1.8% |
+| gate simulation | running at this commit on tile-24 (`--only gatesim -j 4`); tile-17: PASS, 72 runs | FAIL: 2 of 20 items pass (the shift run on both netlists); the other nine runs fail from the second random start on the synthesized netlist and from the second and third on the final one, as the tiles' RTL loops oscillate with no delay |
 | levels | not applicable | OPEN: the tile has no passing whole run |
 | design, bench, coverage, mutants | PASS in CI on the RTL | PASS in CI on the RTL |
 
 The checks ran in groups, each with its own `--out` under `build/signoff`:
 `--only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels`,
-`--only drc,lvs`, and `--only power,ir` with `-D workload=virus` and with
-`-D workload=shift`, at each level with the defaults of its configuration
-(the ECO databases of both levels and the ECO tile's views and layout).
-The tile's figures are in `runs/tile-24.rst` and
-`runs/tile-24-reports.txt`, the top's in `runs/top-19.rst` and
-`runs/top-19-reports.txt`.
+`--only drc,lvs`, `--only gatesim`, and `--only power,ir` with
+`-D workload=virus` and with `-D workload=shift`, at each level with the
+defaults of its configuration (the ECO databases of both levels and the
+ECO tile's views and layout). The tile's figures are in `runs/tile-24.rst`
+and `runs/tile-24-reports.txt`, the top's in `runs/top-20.rst` and
+`runs/top-20-reports.txt`.
 
 ## Targets
 
@@ -93,17 +84,17 @@ The tile's figures are in `runs/tile-24.rst` and
 | SoC input to the far cluster flop of a row-0 tile | at most 4 cycles | 3 | bench `functions` |
 | switch-block hop, track to track, SS | at most 100 ps | 88.4 ps on the final tile (`scripts/segments.tcl`) | tile-24 |
 | one cycle, cluster flop through crossbar and one cone to the flop bank | met | +500.5 ps at SS on the final tile, all 48 cluster and cone rows, worst path 504.6 ps from the launching register's clock pin (`make cluster-path`; tile-12's placement: +371.9 ps) | tile-24 |
-| setup and hold, four modes, SS and FF | met | tile: setup -15.8 ps (func, config), hold +6.3 ps; top: setup +13.7 ps, met in every mode; hold met in func and config, -11.4 ps in shift and capture at FF (see the sign-off table) | tile-24, top-19 |
+| setup and hold, four modes, SS and FF | met | tile: setup -15.8 ps (func, config), hold +6.3 ps; top: setup +15.6 ps, hold +1.1 ps, met in every mode and corner (see the sign-off table) | tile-24, top-20 |
 | clusters per tile | 9 to 15, whole rows of three | 12 | tile-01 |
 | tile cells | about 25,000 | 29,239 synthesized (sign-off's count), 31,320 in the final database (fill, decap and taps aside) | tile-24 |
-| top cells of its own | about 13,000 | 20,846 synthesized (sign-off's count), 25,303 in the final database (fill, decap, taps and the tiles aside; 2,152 of them hold buffers) | top-19 |
+| top cells of its own | about 13,000 | 20,846 synthesized (sign-off's count), 25,320 in the final database (fill, decap, taps and the tiles aside; 2,169 of them hold buffers) | top-20 |
 | tile outline | 3:2 at 52% | 73.224 x 108.810 um, 51.9% at start (tile-12), 57.0% in the final database | tile-24 |
 | top die | | 196.182 x 493.830 um | top-07 |
 | channels between tiles | at most 10 um | 3.510 um | top-07 |
-| SLVT share | at most 28% of cells | 16.0% of the final tile (4,996 of 31,320, after the ECO's swaps); 2.0% of the top (509 of 25,303) | tile-24, top-19 |
-| hold buffers | under 8% of cell area | tile 1.17% (685 buffers with the ECO's own, 49.9 of 4,285.7 um2); top 6.33% (2,152 cells, 219.0 of 3,461.0 um2) | tile-24, top-19 |
-| static IR drop | 3% per rail, shared between the levels | tile (share 0.6%), tile-17: virus 0.287% VDD, 0.249% VSS; shift 0.117% VDD, 0.100% VSS (not run on tile-24). Top (share 1.8%), each tile's power from tile-17 added: virus 0.598% VDD, 0.615% VSS; shift 0.398% VDD, 0.412% VSS | tile-17, top-19 |
-| scan chains | 16, balanced within 5% | tile chains 2,634 and 2,635 flops with six lockup latches; top chains 2,895 to 2,898 (0.10%), scan check PASS at both levels | tile-24, top-19 |
+| SLVT share | at most 28% of cells | 16.0% of the final tile (4,996 of 31,320, after the ECO's swaps); 2.0% of the top (509 of 25,320) | tile-24, top-20 |
+| hold buffers | under 8% of cell area | tile 1.17% (685 buffers with the ECO's own, 49.9 of 4,285.7 um2); top 6.36% (2,169 cells, 220.2 of 3,462.2 um2) | tile-24, top-20 |
+| static IR drop | 3% per rail, shared between the levels | tile (share 0.6%): virus 0.226% VDD, 0.275% VSS; shift 0.105% VDD, 0.105% VSS. Top (share 1.8%), each tile's power from tile-24 added: virus 0.588% VDD, 0.605% VSS; shift 0.400% VDD, 0.414% VSS | tile-24, top-20 |
+| scan chains | 16, balanced within 5% | tile chains 2,634 and 2,635 flops with six lockup latches; top chains 2,895 to 2,898 (0.10%), scan check PASS at both levels | tile-24, top-20 |
 | flops per phase in a tile | within 1% | 1,312 / 1,323 / 1,317 / 1,317 (scan check) | tile-24 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, CI at 3f4e589 |
 | mutants caught | 85% of 30, 70% of 20 | tile 26/30 and 20/20, top 28/30 and 19/20 | sign-off mutants, CI at 3f4e589 |
@@ -171,23 +162,17 @@ Each stands in `signoff/pending` with its figure.
   last XNOR2x1 with seven loads (103 ps of slew) and the depth of the
   route from the cut; that needs a shallower element or a cut nearer the
   flop bank.
-- **Top ECO route** (rows `efpga_top:routing:shorts`,
-  `efpga_top:routing:rules/Short/M2`, `efpga_top:lvs:shorts`): the ECO's two route passes left 2
-  M2 shorts on its own hold buffers' nets, which it lets through as 2 of
-  its 4 allowed markers. Routing those nets again in a session of their
-  own, as the tile's clearing stage does, has not been tried at the top.
-  Two earlier tries of top-19's ECO failed: slew buffers at 88 pins left
-  596 markers on the nets they routed, and a route started again in the
-  same session after the router stopped on a pin without access (DRT-1231)
-  ended its first pass with 1,306 markers (`runs/top-19.rst`).
-- **Top hold in shift and capture** (rows `efpga_top:slack:hold/shift/*`,
-  `efpga_top:slack:hold/capture/*`): -11.4 ps at FF from the input
-  `ring_in_valid` into the ring node's `wait_header_q`, 4 endpoints. The
-  ECO repairs hold under the flow SDC, which times the ring ports against
-  `ring_clk`; in shift and capture they are timed against `scan_clk_3`.
-- **Top slew** (row `efpga_top:electrical:slew/*`): up to 0.3344 ns
-  against 0.32 ns at 5 to 8 pins, worst at a lane clock gate's test
-  enable (top-18: 0.3475 ns).
+- **Top ECO route, top hold in shift and top slew**: closed on top-20
+  (`runs/top-20.rst`). The ECO times the ring ports against `scan_clk_3`
+  too (`constraints/efpga_top/eco.sdc`), which mends the hold miss from
+  `ring_in_valid` (top-19: -11.4 ps at FF); it moves `wire1179`, the
+  repeater of `test_mode` to 20 lane clock gates, to the centre of its
+  loads (top-19: slew 0.3344 ns at the far ones against 0.32); and its
+  clearing stage routes again, in a session of its own, both nets of every
+  marker that names one of the ECO's nets. Its two earlier tries on
+  top-20 failed: four markers allowed against seven shorts, then the
+  ECO's own seven nets alone, after which six shorts came back in the same
+  places.
 - **Flat timing** (row `flat_timing`): on top-19 with tile-24 (`make flat-timing`, both
   netlists and each tile's SPEF), func at SS misses by 201.6 ps inside the
   tiles (top-17: 208.1), config at SS by 253.8 ps, shift and capture at SS
@@ -201,21 +186,22 @@ Each stands in `signoff/pending` with its figure.
   remaining func misses are spine routes from the I/O band's input
   registers and from one tile's track output registers into another
   tile's flop bank through a bypassed track input.
-- **Gate simulation**: the tile's passes on tile-17 (72 runs); it has not
-  run on tile-24, nor on any top, since each of its netlist builds takes
-  over 15 GB and did not fit beside the routing runs.
-- **Power of the tile**: not measured on tile-24: sign-off's power and IR run
-  for the virus workload was killed for memory after 75 minutes of
-  compiling the netlist simulation beside the top's ECO, and the shift
-  workload was not started. The top's power and IR add each tile's power
-  from tile-17 (11.176 mW virus, 7.544 mW shift at TT), whose cells and
-  flop bank differ from tile-24's.
+- **Gate simulation** (rows `efpga_top:gatesim:synth/*`,
+  `efpga_top:gatesim:final/*`): at the top (top-20), 9 of the 10 bench
+  runs fail from random starts on both netlists, as the tiles run as their
+  RTL there and the unconfigured fabric's loops have no delay; the tile's
+  delay on its cut gates applies to netlists alone. The shift run passes
+  from every start. A model of the tile for the top's gate simulation has
+  not been tried. The tile's gate simulation on tile-24 was started at
+  07:40 on 24 December and had not finished at this commit (tile-17's took
+  7,770 s on six runs at a time and passed).
 - **Top clock tree**: fab_clk at the top's registers spreads over 649.0 to
-  709.9 ps at the tree stage (top-19; top-18: 645.3 to 749.5), and port
-  skew passes. Phase 0's tree at the lane flops still spreads over 97.4 ps
-  once routed (547.5 to 644.9 ps, `make physical-targets`); hold repair
-  covers the early ones with buffers (2,152 cells, 6.33% of the top's cell
-  area).
+  709.9 ps at the tree stage (top-19's base; top-18: 645.3 to 749.5), and
+  port skew passes. Phase 0's tree at the lane flops still spreads over
+  97.4 ps once routed (547.5 to 644.9 ps on top-20, `make
+  physical-targets`); hold repair covers the early ones with buffers
+  (2,169 cells, 6.36% of the top's cell area), and top-20's hold margins
+  are thin (+1.1 ps at SS, +2.0 ps at FF).
 - **One-cycle cluster path**: met on tile-24's final database (+500.5 ps
   at SS). Before commit c62f823 the check ran for three and a half hours
   on tile-17's final database, and 16 minutes on tile-24's, without a row:
@@ -244,6 +230,13 @@ Each stands in `signoff/pending` with its figure.
 - The tile's marker clearing names its net and its obstruction in
   `mk/tile.mk`, for this routed base; a new base needs them read again
   from the ECO's log.
+- The top's ECO names the repeater that it moves (`wire1179`, in
+  `mk/top.mk`) for top-19's routed base; a new base needs it read again
+  from the slew report. Top-20's ECO stage database comes from its second
+  try (flow of commit c62f823); its script changed after that only in how
+  it counts markers on its own nets, which counts the same seven there, and
+  the stage was not run again with the committed script (the tile's ECO
+  was, with an identical result).
 
 ## Tools
 
@@ -275,8 +268,8 @@ make tile-views        # the routed tile's LEF and Liberty, one corner a session
 make tile-eco          # the ECO on the routed tile (hold buffers, SLVT on failing paths, the last marker's net routed again), the tile's final database
 make tile-eco-views    # the ECO tile's LEF and Liberty, one corner a session
 make top-final         # the top to GDS, on the ECO tile's views
-make top-eco           # the ECO on the routed top (hold buffers, then SLVT on failing paths), the top's final database
-                       # top-19: make top-eco TILE_VIEWS=build/flow/efpga_tile/views (the routed base tile's views)
+make top-eco           # the ECO on the routed top (hold buffers, one repeater moved, SLVT on failing paths, marked nets routed again), the top's final database
+                       # top-20: make top-eco TILE_VIEWS=build/flow/efpga_tile/views (the routed base tile's views)
 make signoff           # both levels from the sources, sign-off and own checks
 make handoff           # GDS, netlist, SPEF, LEF, Liberty and SDC in build/handoff
 make own-cases         # the own checks on their bad inputs
