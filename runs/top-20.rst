@@ -159,3 +159,17 @@ The project's own checks on the ECO database:
 Report excerpts (worst paths, congestion, IR, scan) are in
 ``runs/top-20-reports.txt``, written by ``scripts/report_excerpts.sh``.
 The layout picture is ``doc/top_routed.png``.
+
+.. code-block:: text
+
+   SHIFT PASS (scripts/shift_sim.sh on the top's and the ECO tile's
+     netlists, build/own/shift_top20.log): 2,096 bits over 3,026 cycles
+     through the 16 chains, 0 errors
+   FLAT TIMING FAIL (make flat-timing, both netlists and each tile's SPEF),
+     4 of 8 sessions:
+     func SS    setup -201.4 ps (inside the tiles; top-19 -201.6)
+     config SS  setup -252.4 ps (top-19 -253.8)
+     shift SS, capture SS  setup -53.8 ps, the frame engine's cfg_data[30]
+                (scan_clk_3) into u_tile_7's cfg_data_q[30] (scan_clk_0)
+     shift FF, capture FF  PASS (setup 308.2 ps, hold 1.7 ps; top-19: hold -8.1 ps)
+     func FF, config FF  PASS (setup 159.1 ps, hold 2.4 ps)

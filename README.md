@@ -98,7 +98,7 @@ and `runs/tile-24-reports.txt`, the top's in `runs/top-20.rst` and
 | flops per phase in a tile | within 1% | 1,312 / 1,323 / 1,317 / 1,317 (scan check) | tile-24 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, CI at 3f4e589 |
 | mutants caught | 85% of 30, 70% of 20 | tile 26/30 and 20/20, top 28/30 and 19/20 | sign-off mutants, CI at 3f4e589 |
-| shift simulation through every chain | passes on the final netlist | PASS: all 16 chains of the top's ECO netlist with the ECO tile's netlist, 2,096 bits over 3,026 cycles, no error (`scripts/shift_sim.sh`) | top-19 |
+| shift simulation through every chain | passes on the final netlist | PASS: all 16 chains of the top's ECO netlist with the ECO tile's netlist, 2,096 bits over 3,026 cycles, no error (`scripts/shift_sim.sh`) | top-20 |
 
 ## RTL freeze
 
@@ -173,13 +173,12 @@ Each stands in `signoff/pending` with its figure.
   top-20 failed: four markers allowed against seven shorts, then the
   ECO's own seven nets alone, after which six shorts came back in the same
   places.
-- **Flat timing** (row `flat_timing`): on top-19 with tile-24 (`make flat-timing`, both
-  netlists and each tile's SPEF), func at SS misses by 201.6 ps inside the
-  tiles (top-17: 208.1), config at SS by 253.8 ps, shift and capture at SS
+- **Flat timing** (row `flat_timing`): on top-20 with tile-24 (`make flat-timing`, both
+  netlists and each tile's SPEF), func at SS misses by 201.4 ps inside the
+  tiles (top-19: 201.6), config at SS by 252.4 ps, shift and capture at SS
   by 53.8 ps from the frame engine's `cfg_data[30]` on phase 3 into a
-  tile's `cfg_data_q[30]` on phase 0 (top-17: 0.7 ps), and hold at FF in
-  shift and capture by 8.1 ps at the `ring_in_valid` path of the top's
-  hold row; func and config meet hold at FF. In func, paths from the
+  tile's `cfg_data_q[30]` on phase 0, as on top-19; hold is met at FF in
+  every mode (+1.7 ps in shift and capture; top-19: -8.1 ps). In func, paths from the
   configuration lane flops are not timed: the bench's configuration
   monitor (`make bench`, in CI) fails any run in which a lane flop changes
   at a `fab_clk` edge with `route_en` high before or after it. The
