@@ -134,3 +134,8 @@ and was stopped.
      cluster and cone rows; worst g_row[1].g_col[1] cone 2, flop_q[5] to
      flop_q[2] (tile-12's placement: +371.9 ps)
    make cluster-path-case: fails on the slow cone, as it must
+
+Gate simulation, ``--only gatesim -j 4`` (build/signoff/tile24_gatesim,
+07:40 to about 10:30 on 24 December, beside the top's runs): PASS, every
+bench run on the synthesized and the final netlist from three random starts
+and from all ones, with the 900 cut gates delayed as ``[sim]`` states.

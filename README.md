@@ -41,8 +41,7 @@ What passes and what does not (details in the sign-off table and open items):
 
 - The tile passes every check of its first group but slack (setup -15.8 ps
   in func and config at SS, 34 endpoints) and the two tool rows; its DRC,
-  LVS, power and IR pass. Its gate simulation on tile-24 was still running
-  at this commit (tile-17's passed).
+  LVS, power, IR and gate simulation pass.
 - The top passes every check of its first group but levels, which waits
   for the tile: routing (no short), slack (setup +15.6 ps, hold +1.1 ps, in
   every mode and corner), electrical (slew at most 0.316 ns against 0.32),
@@ -63,7 +62,7 @@ What passes and what does not (details in the sign-off table and open items):
 | DRC, LVS | PASS (DRC 667 s on 36 of 88 windows, LVS 40 s) | PASS (DRC 3,038 s, LVS 292 s) |
 | power and IR, virus workload | PASS: 10.99 mW at TT; IR 0.226% VDD, 0.275% VSS against 0.6% | PASS: 100.2 mW at TT, each tile's 10.987 mW (tile-24) added; IR 0.588% VDD, 0.605% VSS against 1.8% |
 | power and IR, shift workload | PASS: 7.584 mW at TT; IR 0.105% VDD, 0.105% VSS against 0.6% | PASS: 65.99 mW at TT, each tile's 7.584 mW (tile-24) added; IR 0.400% VDD, 0.414% VSS against 1.8% |
-| gate simulation | running at this commit on tile-24 (`--only gatesim -j 4`); tile-17: PASS, 72 runs | FAIL: 2 of 20 items pass (the shift run on both netlists); the other nine runs fail from the second random start on the synthesized netlist and from the second and third on the final one, as the tiles' RTL loops oscillate with no delay |
+| gate simulation | PASS: every bench run on the synthesized and final netlists from three random starts and from all ones (`--only gatesim -j 4`, 07:40 to 10:30) | FAIL: 2 of 20 items pass (the shift run on both netlists); the other nine runs fail from the second random start on the synthesized netlist and from the second and third on the final one, as the tiles' RTL loops oscillate with no delay |
 | levels | not applicable | OPEN: the tile has no passing whole run |
 | design, bench, coverage, mutants | PASS in CI on the RTL | PASS in CI on the RTL |
 
@@ -191,9 +190,7 @@ Each stands in `signoff/pending` with its figure.
   RTL there and the unconfigured fabric's loops have no delay; the tile's
   delay on its cut gates applies to netlists alone. The shift run passes
   from every start. A model of the tile for the top's gate simulation has
-  not been tried. The tile's gate simulation on tile-24 was started at
-  07:40 on 24 December and had not finished at this commit (tile-17's took
-  7,770 s on six runs at a time and passed).
+  not been tried. The tile's gate simulation passes on tile-24.
 - **Top clock tree**: fab_clk at the top's registers spreads over 649.0 to
   709.9 ps at the tree stage (top-19's base; top-18: 645.3 to 749.5), and
   port skew passes. Phase 0's tree at the lane flops still spreads over
