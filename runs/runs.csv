@@ -95,3 +95,4 @@ top-20,top,ECO second try (12 allowed) and clearing stage on its own 7 nets (11 
 top-20,top,clearing stage on both nets of each marker (14 nets; 0 markers left on them),11.3,0,1.1,,686,,25320,f7cde8e
 top-20,top,sign-off on the ECO database (routing, slack, electrical, DRC, LVS, power and IR pass; gatesim fails from random starts; levels open),15.6,,1.1,0,0,3462.2,25320,f7cde8e
 tile-24,tile,ECO run again with the flow of f7cde8e (final database identical); power and IR pass; cluster path passes,-15.8,-190,6.3,0,0,4285.7,31320,f7cde8e
+top-20,top,ECO stage run again with the committed script (variant ecocheck; database identical in its SHA-256; 7 markers on its nets as before),11.3,0,1.1,,693,,25328,f7cde8e

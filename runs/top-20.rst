@@ -173,3 +173,23 @@ The layout picture is ``doc/top_routed.png``.
                 (scan_clk_3) into u_tile_7's cfg_data_q[30] (scan_clk_0)
      shift FF, capture FF  PASS (setup 308.2 ps, hold 1.7 ps; top-19: hold -8.1 ps)
      func FF, config FF  PASS (setup 159.1 ps, hold 2.4 ps)
+
+The ECO stage run again with the committed script
+-------------------------------------------------
+
+Top-20's ECO stage database (``eco/6_0_eco.odb``) came from its second try,
+with the script of commit c62f823; the script changed after that only in
+how it matches marker net names. On 24 December (15:50 to 16:22, eight
+threads, the settings of ``mk/top.mk``) the stage ran again with the
+script of commit f7cde8e into a folder of its own (flow variant
+``ecocheck``, on top-19's routed base and the routed tile's views):
+
+.. code-block:: text
+
+   [INFO FLW-0986] ECO: 693 routing markers, 7 of them on nets routed here.
+   [INFO FLW-0974] ECO: 509 of 25328 cells in SLVT after the swap (2.0%).
+   sha256 ecocheck/6_1_fill.odb  f61925d37fa1ff3f...b204f674
+   sha256 eco/6_0_eco.odb        f61925d37fa1ff3f...b204f674
+
+The database is identical, so the clearing stage and sign-off above stand
+for the committed flow.

@@ -229,10 +229,10 @@ Each stands in `signoff/pending` with its figure.
 - The top's ECO names the repeater that it moves (`wire1179`, in
   `mk/top.mk`) for top-19's routed base; a new base needs it read again
   from the slew report. Top-20's ECO stage database comes from its second
-  try (flow of commit c62f823); its script changed after that only in how
-  it counts markers on its own nets, which counts the same seven there, and
-  the stage was not run again with the committed script (the tile's ECO
-  was, with an identical result).
+  try (flow of commit c62f823); the stage, run again on 24 December with
+  the committed script at the same eight threads (variant `ecocheck`),
+  gave a database identical in its SHA-256 and the same seven markers on
+  its nets, as the tile's ECO did.
 
 ## Tools
 
