@@ -119,6 +119,35 @@ $(TILE_WORK)/views_eco/efpga_tile.lef: $(TILE_STAMPS)/eco_views.sha | $(TILE_VAR
 	    run RUN_SCRIPT=flow/efpga_tile/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
+# CLONES (a try, not in the tile's flow)
+# flow/common/eco_clone.tcl on the ECO's final database: each cell on a
+# path that still misses setup and drives five or more loads gets a copy
+# that takes part of its loads, from the parasitics that
+# flow/common/eco_extract.tcl writes in a session of its own. Tile-24's 34
+# failing endpoints (at most -15.8 ps) all passed a cone's last XNOR2x1 with
+# seven loads or a track port's OAI21x1 with five, every cell on them
+# already SLVT. The try (runs/tile-25-clone.rst) made 13 copies, and its two
+# router passes left 6 markers on the nets it routed; on that database the
+# worst setup slack in func at SS read -24.1 ps, worse than before, so the
+# stage is not part of tile-eco. The variant is written to its own folder
+# and lets those markers through so that its database can be read.
+TILE_CLONE_SETTINGS = ECO_SDC=constraints/efpga_tile/func.sdc ECO_CLONE_FANOUT=5 ECO_CLONE_SLACK_KEEP=20 \
+	ECO_CLONE_MARKERS_ALLOWED=6 ECO_CLONE_ROUTE_PASSES=2
+
+$(TILE_VARIANTS)/clone/6_1_fill.odb: $(TILE_VARIANTS)/eco/6_final.gds flow/common/eco_clone.tcl flow/common/eco_extract.tcl
+	mkdir -p $(@D)
+	$(call tile_orfs_variant,clone) ECO_EXTRACT_INPUT=$(abspath $(TILE_VARIANTS))/eco/6_1_fill.odb \
+	  ECO_EXTRACT_SPEF=$(abspath $(@D))/6_0_eco_cleared.spef run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
+	$(call tile_orfs_variant,clone) $(TILE_CLONE_SETTINGS) ECO_CLONE_INPUT=$(abspath $(TILE_VARIANTS))/eco/6_1_fill.odb \
+	  ECO_CLONE_SPEF=$(abspath $(@D))/6_0_eco_cleared.spef run RUN_SCRIPT=flow/common/eco_clone.tcl RUN_LOG_NAME_STEM=6_0_eco_clone
+	$(call tile_orfs_variant,clone) ECO_EXTRACT_INPUT=$(abspath $@) \
+	  ECO_EXTRACT_SPEF=$(abspath $(@D))/6_1_fill.spef ECO_EXTRACT_REPORT_SDC=constraints/efpga_tile/func.sdc \
+	  run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_1_extract
+
+tile-eco-clone: $(TILE_VARIANTS)/clone/6_1_fill.odb
+
+.PHONY: tile-eco-clone
+
 tile-connect: $(TILE_VARIANTS)/connect/6_final.gds
 tile-eco: $(TILE_VARIANTS)/eco/6_final.gds
 tile-eco-views: $(TILE_WORK)/views_eco/efpga_tile.lef

@@ -193,3 +193,50 @@ script of commit f7cde8e into a folder of its own (flow variant
 
 The database is identical, so the clearing stage and sign-off above stand
 for the committed flow.
+
+Gate simulation with the cut cells delayed
+------------------------------------------
+
+The top's gate simulation fails from random starts because the tiles run as
+their RTL there and the unconfigured fabric's loops have no delay, while
+the tool's netlist delay (``delay_ps``) reaches netlists alone. A cell model
+gives the two cells that the cut cells are built on, AND2x2_ASAP7_75t_R and
+AOI21x1_ASAP7_75t_R, a 20 ps output delay (``tb/sim/cut_cells_delayed.v``),
+as the tile's own gate simulation gives its netlist's cut gates. In the
+tile's RTL these cells are the cut gates alone; the top's netlists use them
+in their own logic too (293 and 155 on the synthesized netlist, 292 and 258
+on the final one), and OpenSTA's fanin of every clock pin of both netlists
+(4,362 and 4,363 clock pins, under ``constraints/efpga_top/func.sdc``) holds
+none of them, so the delay moves no clock edge.
+
+.. code-block:: text
+
+   [sim] models in signoff/efpga_top.toml (build/signoff/top20_gatesim_cut, -j 4)
+   PASS gatesim 20 of 20 items (4,437 s); the two pending rows were still
+        plain rows then and read "nothing fails under the pending row"
+   --only bench with the same model (build/signoff/top_bench_sim)
+   PASS bench 18 of 18 items, 690 s; note: the runs took 957 s in all;
+        over 40 s makes gatesim and mutants slow
+
+The tool applies such a model to the RTL bench as well, so it moved to
+``signoff/efpga_top-gatesim.toml``, which includes the main configuration
+and is run for gate simulation alone, and the two rows became ``tool:``
+rows:
+
+.. code-block:: text
+
+   signoff run signoff/efpga_top-gatesim.toml --only gatesim -j 4
+        (build/signoff/top20_gatesim_delayed, 16:14 to 17:23)
+   PASS gatesim 20 of 20 items passed, 3682 s
+        note: simulated by the project's own models: AND2x2_ASAP7_75t_R,
+        AOI21x1_ASAP7_75t_R
+   signoff run signoff/efpga_top.toml --only gatesim -j 4
+        (build/signoff/top20_gatesim3)
+   OPEN gatesim 2 of 20 items passed, 218 s: the other nine runs fail from
+        the second random start on the synthesized netlist and from the
+        second and third on the final one, on the two tool rows
+
+With the model the runs took 18 to 262 s each in the RTL bench
+(top_bench_sim) and 19 to 344 s on the netlists (top20_gatesim_delayed);
+without it the netlist runs took 0.8 to 12 s (top20_gatesim, many of them
+stopped at their start by a loop).

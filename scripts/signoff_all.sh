@@ -40,6 +40,17 @@ step signoff_tile_virus signoff_level signoff/efpga_tile.toml virus build/signof
 step signoff_tile_shift signoff_level signoff/efpga_tile.toml shift build/signoff/efpga_tile-shift
 step signoff_top_virus signoff_level signoff/efpga_top.toml virus build/signoff/efpga_top-virus
 step signoff_top_shift signoff_level signoff/efpga_top.toml shift build/signoff/efpga_top-shift
+# The top's gate simulation with the cut cells delayed, which stands in for
+# the tool rows efpga_top:gatesim:* (signoff/efpga_top-gatesim.toml). With
+# --only the verdict is SIGNOFF PARTIAL, so the step passes on the tool's
+# own PASS line for the check.
+signoff_check() {
+  local config=$1 check=$2 out=$3
+  signoff run "$config" --only "$check" -j "$jobs" --out "$out" | tee "$out.verdict"
+  grep -q "^PASS  $check " "$out.verdict"
+}
+export -f signoff_check
+step gatesim_top_delayed signoff_check signoff/efpga_top-gatesim.toml gatesim build/signoff/efpga_top-gatesim
 
 # OWN CHECKS
 results_tile=build/flow/efpga_tile/results/asap7/efpga_tile/eco

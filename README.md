@@ -46,8 +46,13 @@ What passes and what does not (details in the sign-off table and open items):
   for the tile: routing (no short), slack (setup +15.6 ps, hold +1.1 ps, in
   every mode and corner), electrical (slew at most 0.316 ns against 0.32),
   clocks (fab_clk port skew 34.5 ps against 55.6 ps); DRC, LVS, power and
-  IR pass. Its gate simulation fails from random starts: the tiles run as
-  their RTL there, whose unconfigured loops have no delay.
+  IR pass. Its gate simulation fails from random starts in this
+  configuration: the tiles run as their RTL there, whose unconfigured
+  loops have no delay, and the tool's netlist delays do not reach them
+  (two `tool:` rows). With the cut cells delayed by a cell model
+  (`signoff/efpga_top-gatesim.toml`, gate simulation alone, since the
+  model would slow the RTL bench from 40 s to 957 s), every run passes on
+  both netlists from every start.
 
 ## Sign-off
 
@@ -62,7 +67,7 @@ What passes and what does not (details in the sign-off table and open items):
 | DRC, LVS | PASS (DRC 667 s on 36 of 88 windows, LVS 40 s) | PASS (DRC 3,038 s, LVS 292 s) |
 | power and IR, virus workload | PASS: 10.99 mW at TT; IR 0.226% VDD, 0.275% VSS against 0.6% | PASS: 100.2 mW at TT, each tile's 10.987 mW (tile-24) added; IR 0.588% VDD, 0.605% VSS against 1.8% |
 | power and IR, shift workload | PASS: 7.584 mW at TT; IR 0.105% VDD, 0.105% VSS against 0.6% | PASS: 65.99 mW at TT, each tile's 7.584 mW (tile-24) added; IR 0.400% VDD, 0.414% VSS against 1.8% |
-| gate simulation | PASS: every bench run on the synthesized and final netlists from three random starts and from all ones (`--only gatesim -j 4`, 07:40 to 10:30) | FAIL: 2 of 20 items pass (the shift run on both netlists); the other nine runs fail from the second random start on the synthesized netlist and from the second and third on the final one, as the tiles' RTL loops oscillate with no delay |
+| gate simulation | PASS: every bench run on the synthesized and final netlists from three random starts and from all ones (`--only gatesim -j 4`, 07:40 to 10:30) | open on two `tool:` rows: 2 of 20 items pass in `signoff/efpga_top.toml` (the shift run); the other nine runs fail from the second random start, as the tiles' RTL loops oscillate with no delay. Stand-in, `signoff/efpga_top-gatesim.toml` (the same configuration with the cut cells delayed 20 ps): all 20 items pass, every bench run on both netlists from three random starts and from all ones (build/signoff/top20_gatesim_delayed) |
 | levels | not applicable | OPEN: the tile has no passing whole run |
 | design, bench, coverage, mutants | PASS in CI on the RTL | PASS in CI on the RTL |
 
@@ -154,13 +159,17 @@ Each stands in `signoff/pending` with its figure.
   (tile-24, the same as tile-23; tile-17 on the freeze's flop bank: -16.6
   ps, 61 endpoints). They are capture segments from a switch-block cut
   through a connection block, the crossbar and one cone into a flop bank
-  flop, against the 480 ps bound, every cell in SLVT. Six tries are
+  flop, against the 480 ps bound, every cell in SLVT. Seven tries are
   recorded in the row: SLVT swaps, larger drives, setup repair after the
-  tree, splitting loads, XNOR2x2, and the RTL change of the flop bank,
-  which takes the bank's part from 94 to 76 ps. What is left is a cone's
-  last XNOR2x1 with seven loads (103 ps of slew) and the depth of the
-  route from the cut; that needs a shallower element or a cut nearer the
-  flop bank.
+  tree, splitting loads, XNOR2x2, the RTL change of the flop bank, which
+  takes the bank's part from 94 to 76 ps, and copies of the x1 cells that
+  drive the failing paths (`runs/tile-25-clone.rst`, `make
+  tile-eco-clone`: 13 copies, and the worst slack read -24.1 ps on the
+  routed copies, worse; placement estimates of better placed copies gained
+  at most 11 ps). What is left is a cone's last XNOR2x1 with seven loads
+  (103 ps of slew) 10 um from the flop bank, and the depth of the route
+  from the cut; that needs a shallower element or a cut nearer the flop
+  bank, a change to the RTL.
 - **Top ECO route, top hold in shift and top slew**: closed on top-20
   (`runs/top-20.rst`). The ECO times the ring ports against `scan_clk_3`
   too (`constraints/efpga_top/eco.sdc`), which mends the hold miss from
@@ -184,13 +193,25 @@ Each stands in `signoff/pending` with its figure.
   remaining func misses are spine routes from the I/O band's input
   registers and from one tile's track output registers into another
   tile's flop bank through a bypassed track input.
-- **Gate simulation** (rows `efpga_top:gatesim:synth/*`,
+- **Top gate simulation** (`tool:` rows `efpga_top:gatesim:synth/*`,
   `efpga_top:gatesim:final/*`): at the top (top-20), 9 of the 10 bench
-  runs fail from random starts on both netlists, as the tiles run as their
-  RTL there and the unconfigured fabric's loops have no delay; the tile's
-  delay on its cut gates applies to netlists alone. The shift run passes
-  from every start. A model of the tile for the top's gate simulation has
-  not been tried. The tile's gate simulation passes on tile-24.
+  runs fail from random starts on both netlists in `signoff/efpga_top.toml`,
+  as the tiles run as their RTL there and the unconfigured fabric's loops
+  have no delay; the tool's netlist delay (`delay_ps`, which the tile's
+  own gate simulation gives its cut gates) does not reach RTL. A model of
+  the two cells that the cut cells are built on, each with a 20 ps output
+  delay (`tb/sim/cut_cells_delayed.v`), reaches the tiles' RTL; OpenSTA's
+  fanin of every clock pin of the top's synthesized and final netlists
+  holds none of those cells, so the delay moves no clock edge. The tool
+  applies such a model to the RTL bench as well, where the ten runs then
+  took 957 s against the bench's 40 s (build/signoff/top_bench_sim), which
+  would slow the mutant runs likewise, so it stands in through
+  `signoff/efpga_top-gatesim.toml`, run for gate simulation alone: every
+  bench run passes on both netlists from three random starts and from all
+  ones (top-20, `--only gatesim -j 4`, 3,682 s, gatesim PASS 20 of 20). The
+  main configuration's own gate simulation, run again on top-20, reads
+  OPEN on the two rows (build/signoff/top20_gatesim3). The tile's gate
+  simulation passes on tile-24.
 - **Top clock tree**: fab_clk at the top's registers spreads over 649.0 to
   709.9 ps at the tree stage (top-19's base; top-18: 645.3 to 749.5), and
   port skew passes. Phase 0's tree at the lane flops still spreads over
@@ -245,12 +266,16 @@ The project needs these installed tools:
 - Python 3 (standard library only), GNU make and bc
 
 Where `signoff` cannot serve the design, the pending row's reason starts
-with `tool:` and names the project's own check that stands in. Two such
-rows are open: the timer breaks the fabric's combinational loops at arcs of
-its own choice, and those breaks leave the cascade link bound with no timed
-path. `scripts/segments.tcl` times every segment with the cut inputs
+with `tool:` and names what stands in. Three kinds of such rows are open:
+the timer breaks the fabric's combinational loops at arcs of its own
+choice, and those breaks leave the cascade link bound with no timed path
+(`scripts/segments.tcl` times every segment with the cut inputs
 disconnected, and `scripts/cluster_path.tcl` times the one-cycle cluster
-path the same way.
+path the same way); and at the top the tiles are simulated as their RTL,
+which the tool's netlist delays do not reach, so that their unconfigured
+loops stop gate simulation from random starts
+(`signoff/efpga_top-gatesim.toml`, `signoff` itself with the cut cells
+delayed by a cell model, stands in).
 
 ## Use
 
@@ -263,6 +288,7 @@ make tile-final        # the tile through the clock trees and routing to GDS
 make tile-views        # the routed tile's LEF and Liberty, one corner a session
 make tile-eco          # the ECO on the routed tile (hold buffers, SLVT on failing paths, the last marker's net routed again), the tile's final database
 make tile-eco-views    # the ECO tile's LEF and Liberty, one corner a session
+make tile-eco-clone    # a try, not in the flow: copies of the cells that drive the failing paths (runs/tile-25-clone.rst)
 make top-final         # the top to GDS, on the ECO tile's views
 make top-eco           # the ECO on the routed top (hold buffers, one repeater moved, SLVT on failing paths, marked nets routed again), the top's final database
                        # top-20: make top-eco TILE_VIEWS=build/flow/efpga_tile/views (the routed base tile's views)
@@ -278,7 +304,7 @@ Build results go to `build/`, which may be a link to a cache folder.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the top-level bench, its vectors and cell models for the project's own simulations |
+| `tb/` | the top-level bench, its vectors, cell models for the project's own simulations, and the delayed cut cell models for the top's gate simulation (`tb/sim`) |
 | `model/` | the reference model and bitstream assembler |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configuration and hooks for each level, the scan stitching and the ECO script |
