@@ -35,13 +35,19 @@ as listed below. Every miss stands in `signoff/pending`.
   routed base, which have the ECO tile's LEF) with the ECO of commit
   f7cde8e (`make top-eco TILE_VIEWS=build/flow/efpga_tile/views`), merged
   with the ECO tile's layout. Sign-off reads the ECO tile's views and
-  layout (the defaults in `signoff/efpga_top.toml`).
+  layout (the defaults in `signoff/efpga_top.toml`). Its ECO stage, run
+  again with the committed script, gave a database identical in its
+  SHA-256.
 
 What passes and what does not (details in the sign-off table and open items):
 
 - The tile passes every check of its first group but slack (setup -15.8 ps
   in func and config at SS, 34 endpoints) and the two tool rows; its DRC,
-  LVS, power, IR and gate simulation pass.
+  LVS, power, IR and gate simulation pass. The first group, run again on
+  24 December with signoff 1.6d (build/signoff/tile24_main3), reads the
+  same: slack, constrained and exceptions open on their rows. A seventh
+  try at the setup miss, copies of the cells that drive the failing paths,
+  read worse (-24.1 ps, `runs/tile-25-clone.rst`) and is not used.
 - The top passes every check of its first group but levels, which waits
   for the tile: routing (no short), slack (setup +15.6 ps, hold +1.1 ps, in
   every mode and corner), electrical (slew at most 0.316 ns against 0.32),
