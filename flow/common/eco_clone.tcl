@@ -1,41 +1,3 @@
-# ECO SETUP BY CLONING
-# A session of its own after the ECO and its clearing stage
-# (flow/common/eco_hold.tcl, flow/common/eco_clear.tcl), on their database.
-# Each cell on a path that still misses setup, whose output drives at least
-# ECO_CLONE_FANOUT input pins (5 unless given), gets a copy of itself, the
-# same master on the same input nets, and the copy takes part of the loads:
-#
-# - loads with ECO_CLONE_SLACK_KEEP ps or more of setup slack (20 unless
-#   given) stay on the cell;
-# - of the others, three or fewer go to the copy together; four or more are
-#   split in two by place (two-means on their locations), and the copy takes
-#   the group whose centre lies farther from the cell.
-#
-# The copy is placed halfway between the cell and the centre of its loads
-# and legalized with every other cell locked; the nets whose pins changed,
-# and those with M1 inside a copy's outline, lose their wires and are routed
-# again, in ECO_CLONE_ROUTE_PASSES router passes. The stage fails on more
-# than ECO_CLONE_MARKERS_ALLOWED markers on the nets it routed (0 unless
-# given).
-#
-# Why: on tile-24, 33 of the 34 endpoints that missed setup (at most
-# -15.8 ps, capture segments into the flop banks and track inputs into the
-# switch blocks) passed an x1 cell with five or seven loads and 88 to 122 ps
-# of slew at its output: a cone's last XNOR2x1, whose seven loads are four
-# flop bank input gates 10 um south of it and three cut and cascade gates
-# beside it, or a track port's OAI21x1, 10 um west of its three switch-block
-# loads. Every cell on those paths was already SLVT, and a larger drive for
-# the XNOR2 is slower inside (1.9 ps gained, runs/tile-18.rst), so the loads
-# are split.
-#
-# Result (runs/tile-25-clone.rst): 13 copies on tile-24's ECO database, and
-# the worst setup slack in func at SS went from -15.8 to -24.1 ps. A cone's
-# copy halfway to the flop bank still drove 6.9 fF through 89 ps of slew,
-# and its input wire slowed the AO21x1 before it, so the stage is a try
-# that the tile's flow does not run (make tile-eco-clone).
-#
-# ECO_CLONE_INPUT names the database to start from; the stage writes
-# 6_1_fill.odb in the results folder.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -60,9 +22,9 @@ read_db $input
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# TIMING ON THIS DATABASE'S WIRES
-# From ECO_CLONE_SPEF, which flow/common/eco_extract.tcl writes from the
-# same database in a session of its own.
+# TIMING
+# Parasitics come from a session of flow/common/eco_extract.tcl, because
+# extracting here would upset the route below.
 if {![file readable $::env(ECO_CLONE_SPEF)]} {
   utl::error FLW 946 "ECO clone: parasitics $::env(ECO_CLONE_SPEF) cannot be read."
 }
@@ -110,8 +72,8 @@ proc wire_boxes {wire} {
 }
 
 # CANDIDATES
-# The output pins along the worst path to each endpoint that misses setup,
-# read out in full before any change.
+# Output pins on the worst path to each failing endpoint, with five or more
+# loads (ECO_CLONE_FANOUT).
 set candidates [dict create]
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
   foreach point [get_property $path_end points] {
@@ -125,9 +87,7 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    # A cut cell is never copied: its data arcs are disabled, so a copy
-    # would carry a path round the cut (the flow's repair skips cloning for
-    # the same reason, SKIP_GATE_CLONING in the tile's configuration).
+    # A copy of a cut cell would carry a path round its disabled arcs.
     if {[$inst isDoNotTouch] || [regexp {^(DFF|SDF|ICG|DLL|DHL|DFH|TIE)} $master]
         || [string match *u_cut_gate [$inst getName]]} {
       continue
@@ -150,8 +110,10 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
 }
 utl::info FLW 952 "ECO clone: [dict size $candidates] cells on failing paths drive $min_fanout or more loads."
 
-# LOADS AND THEIR SPLIT
-# Every load's slack and place are read before the first copy is made.
+# LOAD SPLIT
+# Loads with ECO_CLONE_SLACK_KEEP ps of slack stay on the cell. Up to three
+# others move to the copy; four or more are split by place, and the copy
+# takes the group farther from the cell.
 set plans {}
 dict for {name endpoints} $candidates {
   set iterm [$block findITerm $name]
@@ -172,7 +134,7 @@ dict for {name endpoints} $candidates {
     }
   }
   if {[llength $move] >= 4} {
-    # Two-means on place, seeded with the two loads farthest apart.
+    # two-means, seeded with the two loads farthest apart
     set far 0
     set seeds [list [lindex $move 0] [lindex $move 1]]
     foreach a $move {
@@ -291,7 +253,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # PLACEMENT
-# Every other cell is locked, so that legalization moves only the copies.
+# The copy starts halfway to its loads, and every other cell is locked.
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $copies $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -353,10 +315,6 @@ utl::info FLW 957 "ECO clone: [dict size $reroute] nets to route again, $covered
 # ROUTE
 global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/eco_clone_drc.rpt
-# ECO_CLONE_ROUTE_PASSES router passes (2 unless given). With two, the
-# first try on tile-24's cleared database left 6 markers on the nets routed
-# here (832 on the die): two shorts and four M3 spacings to the rails, at
-# the track port's copies and their input nets and at one cone's copy.
 set passes [env_or ECO_CLONE_ROUTE_PASSES 2]
 detailed_route -output_drc $drc_report -droute_end_iter [expr {$passes - 1}] -verbose 1
 
@@ -390,8 +348,7 @@ if {$own > $allowed} {
 filler_placement $::env(FILL_CELLS)
 
 # SUPPLY PINS
-# As in the ECO: the dont_touch track drivers are released for the
-# connection only.
+# The dont_touch track drivers are released for the connection only.
 set fixed_cells {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
