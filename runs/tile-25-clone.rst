@@ -107,6 +107,11 @@ With placement parasitics on tile-24's final database (same session kind,
    a buffer in front of the four flop bank loads, at 0 to 75% of the way:
      BUFx4f -16.2 to -15.4, BUFx6f -12.5 to -12.1, BUFx2 -26.6 to -24.0 ps
 
+In the same kind of session, ``repair_timing -setup -setup_margin 10
+-skip_pin_swap -skip_gate_cloning`` with its default moves (unbuffer, VT
+swap, size up, buffer, split load) stopped with a segmentation fault in
+its first iteration, as it did on the routed tile with a move list.
+
 The best of them gains about 11 ps on the estimate, less than the 15.8 ps
 that the route misses by, so no further route was made. A route of the same
 copies with five router passes, started to clear the six markers, was

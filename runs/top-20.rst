@@ -240,3 +240,14 @@ With the model the runs took 18 to 262 s each in the RTL bench
 (top_bench_sim) and 19 to 344 s on the netlists (top20_gatesim_delayed);
 without it the netlist runs took 0.8 to 12 s (top20_gatesim, many of them
 stopped at their start by a loop).
+
+Two models were then tried that delay a cut cell only until its enable
+first blocks it, so that runs keep their speed after reset and the model
+could stand in the main configuration: the release held by a latch
+(``always @(*)``), and the release taken at the enable's blocking edge with
+the delayed output driven by a non-blocking assignment with an
+intra-assignment delay. Verilator's build of the RTL bench
+(``--only bench``) grew to 48 GB in ten minutes with the first (stopped
+before the machine ran out of memory) and to 17 GB in under three minutes
+with the second (stopped), against 3.6 GB for the plain delay, so the plain
+delay and its separate configuration stay.

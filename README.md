@@ -216,7 +216,10 @@ Each stands in `signoff/pending` with its figure.
   bench run passes on both netlists from three random starts and from all
   ones (top-20, `--only gatesim -j 4`, 3,682 s, gatesim PASS 20 of 20). The
   main configuration's own gate simulation, run again on top-20, reads
-  OPEN on the two rows (build/signoff/top20_gatesim3). The tile's gate
+  OPEN on the two rows (build/signoff/top20_gatesim3). Two models that
+  delay a cut cell only until reset first blocks it, which would keep the
+  bench's speed, made Verilator's build of the bench grow past 17 and 48 GB
+  and were stopped (`runs/top-20.rst`). The tile's gate
   simulation passes on tile-24.
 - **Top clock tree**: fab_clk at the top's registers spreads over 649.0 to
   709.9 ps at the tree stage (top-19's base; top-18: 645.3 to 749.5), and
