@@ -76,6 +76,8 @@ What passes and what does not (details in the sign-off table and open items):
 | gate simulation | PASS: every bench run on the synthesized and final netlists from three random starts and from all ones (`--only gatesim -j 4`, 07:40 to 10:30) | open on two `tool:` rows: 2 of 20 items pass in `signoff/efpga_top.toml` (the shift run); the other nine runs fail from the second random start, as the tiles' RTL loops oscillate with no delay. Stand-in, `signoff/efpga_top-gatesim.toml` (the same configuration with the cut cells delayed 20 ps): all 20 items pass, every bench run on both netlists from three random starts and from all ones (build/signoff/top20_gatesim_delayed) |
 | levels | not applicable | OPEN: the tile has no passing whole run |
 | design, bench, coverage, mutants | PASS in CI on the RTL | PASS in CI on the RTL |
+| frozen, rebuilt, faults | not applicable (nothing frozen, rebuilt or planted is listed) | not applicable |
+| goals, record | not run in a whole run: alone (`--only frozen,rebuilt,goals,faults,record`, build/signoff/tile24_project) record reads ERROR, as the checks that ran gave no figure | as for the tile, and goals reads ERROR as no bench ran (build/signoff/top20_project) |
 
 The checks ran in groups, each with its own `--out` under `build/signoff`:
 `--only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels`,
