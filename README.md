@@ -200,7 +200,11 @@ Each stands in `signoff/pending` with its figure.
   at a `fab_clk` edge with `route_en` high before or after it. The
   remaining func misses are spine routes from the I/O band's input
   registers and from one tile's track output registers into another
-  tile's flop bank through a bypassed track input.
+  tile's flop bank through a bypassed track input. The shift miss spends
+  150 ps in four hold buffers and the input buffer inside the far tile
+  (tile-24 repaired hold at its cfg_data port against a zero minimum
+  input delay), and the frame engine's phase 3 clock reaches it 194 ps
+  later than the tile's phase 0 flop (build/own/flat_shift_SS.rpt).
 - **Top gate simulation** (`tool:` rows `efpga_top:gatesim:synth/*`,
   `efpga_top:gatesim:final/*`): at the top (top-20), 9 of the 10 bench
   runs fail from random starts on both netlists in `signoff/efpga_top.toml`,
