@@ -98,3 +98,4 @@ tile-24,tile,ECO run again with the flow of f7cde8e (final database identical); 
 top-20,top,ECO stage run again with the committed script (variant ecocheck; database identical in its SHA-256; 7 markers on its nets as before),11.3,0,1.1,,693,,25328,f7cde8e
 tile-25,tile,a try on tile-24's ECO database: 13 copies of the x1 cells on failing paths (make tile-eco-clone; 6 markers on its nets; not used),-24.1,-225,6.3,,832,,,ddcbcb4
 top-20,top,gate simulation with the cut cells delayed (signoff/efpga_top-gatesim.toml; gatesim PASS 20 of 20; the main configuration OPEN on two tool rows),15.6,,1.1,0,0,3462.2,25320,f7cde8e
+top-20,top,whole sign-off run (SIGNOFF OPEN: 27 passed; open gatesim and levels on their rows; figures recorded),15.6,,1.1,0,0,3462.2,25320,0aa9474

@@ -251,3 +251,27 @@ intra-assignment delay. Verilator's build of the RTL bench
 before the machine ran out of memory) and to 17 GB in under three minutes
 with the second (stopped), against 3.6 GB for the plain delay, so the plain
 delay and its separate configuration stay.
+
+Whole run
+---------
+
+``signoff run signoff/efpga_top.toml -j 6 --record`` with its defaults (the
+ECO database, the ECO tile's views and layout), 24 December, 17:58 to 18:50
+(build/signoff/top20_whole):
+
+.. code-block:: text
+
+   PASS lock, placement, size, structure, design, grid, equiv, crossings,
+        macros, parasitics, electrical, slack, corners, power, lvs, rtl,
+        coverage, ir, bench, exceptions, clocks, constrained, sdc, routing,
+        drc (2,982 s, 200 of 1,000 windows), mutants (28 of 30, 19 of 20),
+        goals
+   OPEN gatesim: 2 of 20, on the tool rows efpga_top:gatesim:*
+   OPEN levels: efpga_tile, no run of its own has judged this GDS
+   N/A  frozen, antenna, rebuilt, faults; record wrote 21 figures to
+        runs/signoff.csv
+   SIGNOFF OPEN efpga_top-virus (not signed off): 27 passed; open: gatesim, levels
+
+The mutant survivors are those listed in the README: a connection-block
+code that no sweep selects, a link cut's enable stuck at 1, and stage 1 of
+the fab-side ring reset synchronizer stuck at 1.

@@ -48,6 +48,11 @@ What passes and what does not (details in the sign-off table and open items):
   same: slack, constrained and exceptions open on their rows. A seventh
   try at the setup miss, copies of the cells that drive the failing paths,
   read worse (-24.1 ps, `runs/tile-25-clone.rst`) and is not used.
+- The top's whole `signoff run` (24 December, build/signoff/top20_whole,
+  `-j 6 --record`, 17:58 to 18:50) reads
+  SIGNOFF OPEN: 27 checks pass, gatesim and levels are open on their rows,
+  and frozen, antenna, rebuilt, faults and record do not apply (record
+  wrote the run's 21 figures to `runs/signoff.csv`).
 - The top passes every check of its first group but levels, which waits
   for the tile: routing (no short), slack (setup +15.6 ps, hold +1.1 ps, in
   every mode and corner), electrical (slew at most 0.316 ns against 0.32),
@@ -77,7 +82,8 @@ What passes and what does not (details in the sign-off table and open items):
 | levels | not applicable | OPEN: the tile has no passing whole run |
 | design, bench, coverage, mutants | PASS in CI on the RTL | PASS in CI on the RTL |
 | frozen, rebuilt, faults | not applicable (nothing frozen, rebuilt or planted is listed) | not applicable |
-| goals, record | not run in a whole run: alone (`--only frozen,rebuilt,goals,faults,record`, build/signoff/tile24_project) record reads ERROR, as the checks that ran gave no figure | as for the tile, and goals reads ERROR as no bench ran (build/signoff/top20_project) |
+| goals, record | not run in a whole run: alone (`--only frozen,rebuilt,goals,faults,record`, build/signoff/tile24_project) record reads ERROR, as the checks that ran gave no figure | in the whole run (top20_whole): goals PASS; record wrote the run's figures to `runs/signoff.csv` (`--record`) |
+| whole run | not made since tile-12 | SIGNOFF OPEN (top20_whole): 27 passed; open: gatesim, levels; DRC PASS (2,982 s), mutants 28 of 30 and 19 of 20 |
 
 The checks ran in groups, each with its own `--out` under `build/signoff`:
 `--only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels`,
