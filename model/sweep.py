@@ -1,7 +1,7 @@
 import random
 
-from bitstream import (COLUMNS, ENABLE_ALWAYS, ENABLE_INPUT15, ENABLE_LUT3, ENABLE_NEVER, FLOP_OFFSETS, PORT_START,
-                       PORT_TRACKS, ROWS, TILES, TOP_MASK, TRACKS, TileBits, TopBits)
+from bitstream import (COLUMNS, EAST, ENABLE_ALWAYS, ENABLE_INPUT15, ENABLE_LUT3, ENABLE_NEVER, FLOP_OFFSETS, PORT_START,
+                       PORT_TRACKS, ROWS, TILES, TOP_MASK, TRACKS, WEST, TileBits, TopBits)
 from fabric import Fabric, crossbar_candidate, incoming, switch_source
 
 STEPS = 4
@@ -440,3 +440,72 @@ def sweeps():
     unused_switch = sum(4 - len({design["tiles"][0].switch(*key) for design in designs.values()})
                         for key in outgoing_tracks())
     return designs, (unused_crossbar, unused_connection, unused_switch)
+
+
+# CONNECTION-BLOCK MESH
+def connection_tile(codes, step):
+    """Every switch block drives its cluster outputs and every output is a flop, so any connection-block code is
+    free of loops. LUT pin n reads cluster input n, and flops k and k + 4 load LUT k."""
+    bits = TileBits()
+    for row in range(ROWS):
+        for track in range(PORT_TRACKS[row]):
+            bits.input_register(row, track, 1)
+            bits.output_register(row, track, 1)
+    for row in range(ROWS):
+        for column in range(COLUMNS):
+            for side in range(4):
+                for track in range(TRACKS):
+                    bits.switch(row, column, side, track, 3)
+            for cluster_input in range(16):
+                bits.connection(row, column, cluster_input, codes[(row, column, cluster_input)])
+            for lut in range(4):
+                bits.lut(row, column, lut, XOR4 if (lut + row + column + step) % 2 else XNOR4)
+            for element_input in range(40):
+                bits.crossbar(row, column, element_input, 1 if 16 <= element_input < 24 else 0)
+            for flop in range(8):
+                bits.flop_data(row, column, flop, 0 if flop < 4 else FLOP_OFFSETS.index(4))
+                bits.flop_enable(row, column, flop, ENABLE_ALWAYS)
+                bits.output_select(row, column, flop, 1)
+    return bits
+
+
+def connection_meshes(missing, first_step):
+    """Mesh designs that select each connection-block code in missing[(row, column, input)], a set of codes, in
+    one of them. LUT k of a cluster shows on outputs k and k + 4, and these are read on inputs k, k + 4, k + 8
+    and k + 12 of a neighbour. A cluster's LUTs are observed when its west neighbour reads the east side on one of
+    them, and a column 0 cluster also reads the west side there, which carries the tile before it in the chain.
+    Codes that would leave such a read out wait for a later mesh."""
+    rng = random.Random(first_step)
+    pools = {key: sorted(codes) for key, codes in missing.items()}
+    designs = {}
+    top = chain_top("B")
+    index = 0
+    while any(pools.values()):
+        assert index < 8, "connection-block meshes do not converge"
+        codes = {}
+        for row in range(ROWS):
+            for column in range(COLUMNS):
+                sides = [EAST, WEST] if column == 0 else [EAST] if column < COLUMNS - 1 else []
+                for lut in range(4):
+                    group = [lut, lut + 4, lut + 8, lut + 12]
+                    rng.shuffle(group)
+                    for side in sides:
+                        free = [number for number in group if (row, column, number) not in codes]
+                        taken = [(number, code) for number in free for code in pools[(row, column, number)]
+                                 if code % 4 == side]
+                        if taken:
+                            number, code = taken[0]
+                            pools[(row, column, number)].remove(code)
+                        else:
+                            number = next((number for number in free if not pools[(row, column, number)]), free[0])
+                            code = side + 4 * rng.randrange(2)
+                        codes[(row, column, number)] = code
+                    for number in group:
+                        key = (row, column, number)
+                        if key not in codes:
+                            codes[key] = pools[key].pop(0) if pools[key] else rng.randrange(8)
+        tile = connection_tile(codes, index)
+        designs[f"sweep_{first_step + index}"] = {"loads": [(TOP_MASK, top.bits), (0xFF, tile.bits)],
+                                                  "tiles": [tile] * 8, "top": top, "strict": True}
+        index += 1
+    return designs

@@ -13,6 +13,7 @@ module efpga_tb;
   localparam logic [2:0] OP_READ_HIGH    = 3'd7;
 
   localparam int MAX_PACKETS = 512;
+  localparam int SWEEP_STEPS = 15;
   localparam int MAX_CYCLES  = 6144;
   localparam int QUIET_AFTER = 4;      // fab cycles from route_en low until user flops must read 0
   localparam int SETTLE      = 10;     // ring cycles for a command to reach the status word
@@ -718,11 +719,11 @@ module efpga_tb;
   endtask
 
   // The second round of sweeps shares one top, so after the first load only the tiles reload, each time
-  // with a load-start in mid-traffic.
+  // with a load-start in mid-traffic. Steps 8 on are the connection-block meshes.
   task automatic run_sweep_second();
     int tiles;
     run_traffic("sweep_4");
-    for (int step = 5; step < 8; step++) begin
+    for (int step = 5; step < SWEEP_STEPS; step++) begin
       read_vectors($sformatf("sweep_%0d", step));
       tiles = load_start_index(1);
       load(tiles, packets - tiles);
