@@ -80,7 +80,8 @@
       "+test=virus",
       "+test=passthrough",
       "+test=ring",
-      "+test=shift"
+      "+test=shift",
+      "+test=capture"
     ]
   },
   "spec": "doc/spec.rst",

@@ -92,6 +92,7 @@
       "+test=passthrough",
       "+test=ring",
       "+test=shift",
+      "+test=capture",
       "+test=enable_after_frame"
     ]
   },

@@ -71,11 +71,13 @@ def cone_value(leaves, leaf_invert, node_invert):
 
 
 class Fabric:
-    """Cycle model of the fabric from the user reset release on, with route_en high."""
+    """Cycle model of the fabric from the user reset release on, with route_en high. A cut fabric has route_en
+    low, as in a capture cycle in test mode: every switch-block, element and cascade cut gives 0."""
 
-    def __init__(self, tiles, top):
+    def __init__(self, tiles, top, cut=False):
         self.tiles = tiles
         self.top = top
+        self.cut = cut
 
     # NETLIST
     def describe(self, key):
@@ -133,6 +135,8 @@ class Fabric:
             row, track = port_row(index)
             return [("sb", tile, row, 0, WEST, track)], lambda v: v[0], [0]
         tile, row, column = key[1:4]
+        if kind == "sb" and self.cut:
+            return [("zero",)], lambda v: 0, [0]
         if kind == "sb":
             side, track = key[4:]
             code = tile_bits.switch(row, column, side, track)
@@ -161,6 +165,8 @@ class Fabric:
     def candidate(self, tile, row, column, number):
         if number < 16:
             return ("cb", tile, row, column, number)
+        if number < 24 and self.cut:
+            return ("zero",)
         if number < 24:
             return ("element", tile, row, column, number - 16)
         return ("flop", tile, row, column, number - 24)
@@ -189,7 +195,7 @@ class Fabric:
         inputs = []
         for leaf in range(6):
             if leaf == 5 and cone > 0 and tile_bits.cascade(row, column, cone):
-                inputs.append(("element", tile, row, column, element - 1))
+                inputs.append(("zero",) if self.cut else ("element", tile, row, column, element - 1))
                 continue
             element_input = 16 + 6 * cone + leaf
             number = crossbar_candidate(element_input, tile_bits.crossbar(row, column, element_input))
@@ -276,9 +282,25 @@ class Fabric:
             raise ValueError(f"{kind} loop through {bad[0]}")
 
     # SIMULATION
-    def compile(self):
+    def all_states(self):
+        for tile in range(TILES):
+            for index in range(64):
+                yield ("trk_in_q", tile, index)
+                yield ("trk_out_q", tile, index)
+            for row in range(ROWS):
+                for column in range(COLUMNS):
+                    for flop in range(8):
+                        yield ("flop", tile, row, column, flop)
+        for bit in range(128):
+            yield ("io_in", bit)
+
+    def compile(self, every_state=False):
+        """Orders the logic that the outputs observe, or with every_state the logic of every state as well, so
+        that the state can go on under another configuration."""
         states, order, colour = [], [], {}
         work = [("io_out", bit) for bit in range(128)] + [("flag", pair) for pair in range(64)] + [("fail",)]
+        if every_state:
+            work += list(self.all_states())
         seen = set(work)
 
         def visit(node, path):
@@ -314,11 +336,12 @@ class Fabric:
             values[node] = self.top.generator(node[1])[1] if node[0] == "io_in" and self.top.generator(node[1])[0] else 0
         return values
 
-    def run(self, stimulus, clear_at=None, seen=None):
+    def run(self, stimulus, clear_at=None, seen=None, start=None, every_state=False):
         """Returns (soc_out, soc_test_fail, flags) after each release-aligned edge. seen, if given, collects
-        (node, value) for every value that an observed node takes."""
-        self.compile()
-        values = self.reset_values()
+        (node, value) for every value that an observed node takes. With every_state the run keeps every state in
+        final_state, and with start, such a state, it goes on from there."""
+        self.compile(every_state=every_state or start is not None)
+        values = self.reset_values() if start is None else dict(start)
         results = []
         for cycle, word in enumerate(stimulus):
             for bit in range(128):
@@ -339,4 +362,5 @@ class Fabric:
             output = sum(values[("io_out", bit)] << bit for bit in range(128))
             flags = sum(values[("flag", pair)] << pair for pair in range(64))
             results.append((output, values[("fail",)], flags))
+        self.final_state = {node: values[node] for node, _, _ in self.states}
         return results

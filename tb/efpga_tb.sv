@@ -83,6 +83,7 @@ module efpga_tb;
   logic [131:0] expected [MAX_CYCLES];
   logic [63:0] selftest_flags [3];
   logic [23:0] latency_routes [4];
+  logic [15:0] capture_at [1];
   int          packets;
   int          cycles;
 
@@ -230,6 +231,7 @@ module efpga_tb;
   logic [TOP_CONFIG_BITS-1:0]  top_config_last;
   logic [8:0]  route_en_last = '0;
   bit          configuration_sampled = 0;
+  bit          test_mode_seen = 0;          // test_mode high since the last sample
   longint      configuration_edges = 0;     // fab_clk edges with route_en high before or after
   int          configuration_changes = 0;   // configuration changes at those edges
   int          configuration_loads = 0;     // edges at which a load changed a configuration
@@ -245,6 +247,8 @@ module efpga_tb;
       error("configuration monitor built for other lane lengths than the design's");
   end
 
+  always @(posedge test_mode) test_mode_seen = 1;
+
   // One fab_clk rising edge lies between two falling edges, so the sample at a falling edge is
   // the value before the next rising edge and after the last one.
   always @(negedge fab_clk) begin
@@ -256,6 +260,10 @@ module efpga_tb;
                dut.u_tile_5.config_bits !== tile_config_last[5], dut.u_tile_4.config_bits !== tile_config_last[4],
                dut.u_tile_3.config_bits !== tile_config_last[3], dut.u_tile_2.config_bits !== tile_config_last[2],
                dut.u_tile_1.config_bits !== tile_config_last[1], dut.u_tile_0.config_bits !== tile_config_last[0]};
+
+    // Lanes shift at scan clock edges in test mode, which this rule does not cover.
+    if (test_mode_seen) configuration_sampled = 0;
+    test_mode_seen = test_mode;
 
     if (configuration_sampled && changed != '0) configuration_loads++;
 
@@ -808,6 +816,41 @@ module efpga_tb;
     done_required = 0;
   endtask
 
+  // One capture edge in test mode, with all four phases together so that every lane moves exactly one
+  // position, between two traffic cycles. fab_clk and ring_clk stop low around it, because the clock muxes
+  // would otherwise pass a partial pulse as test_mode changes. route_en stays high in the frame engine, so the
+  // user flops keep running, and the tiles' cuts are off in the capture cycle only.
+  task automatic run_capture();
+    read_vectors("capture");
+    $readmemh("tb/vectors/capture_at.hex", capture_at);
+    load(0, packets);
+    enable_and_wait();
+    done_required = 1;
+    while (traffic != int'(capture_at[0]) + 1) begin
+      @(negedge fab_clk);
+      #0.1;
+    end
+    fab_running = 0;
+    ring_running = 0;
+    if (ring_clk) @(negedge ring_clk);
+    #1.0;
+
+    test_mode = 1;
+    #1.0;
+    {scan_clk_0, scan_clk_1, scan_clk_2, scan_clk_3} = 4'b1111;
+    #2.5;
+    {scan_clk_0, scan_clk_1, scan_clk_2, scan_clk_3} = 4'b0000;
+    #2.5;
+    test_mode = 0;
+    #1.0;
+    ring_running = 1;
+    fab_running = 1;
+
+    wait_traffic(cycles - 1);
+    done_required = 0;
+    expect_status(status_bits(1, 0, 0, 1, 0), "after the capture");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "passthrough";
@@ -823,6 +866,7 @@ module efpga_tb;
       "sweep":       run_sweep();
       "sweep_second": run_sweep_second();
       "enable_after_frame": run_enable_after_frame();
+      "capture":     run_capture();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
