@@ -23,7 +23,7 @@ First review
    * - Odd loops close while the configuration is incomplete or changing. A LUT holding 0x5555 fed back through the crossbar rings at about 2.5 GHz, zero-delay simulation does not settle, and the flags stay X.
      - serious
      - Every loop passes a cut cell (an AND2 with ``route_en``). ``route_en`` is low after reset, during a load and in test mode.
-     - Bench runs ``reset_fab`` (its half-loaded part) and ``shift``, gate simulation from random and all-ones starts (sign-off ``gatesim``), the four-state run (``scripts/four_state.sh``)
+     - Bench runs ``reset_fab`` (its half-loaded part), ``shift`` and ``capture`` (cascade link cuts and the element cuts of cones 1 to 3, closed in a capture cycle), gate simulation from random and all-ones starts (sign-off ``gatesim``), the four-state run (``scripts/four_state.sh``)
    * - Segment budgets did not add up to a cycle, and some segments had no class.
      - serious
      - A full class table with budgets, and a rule that a route's segments plus skew fit in 1,078 ps.
@@ -47,7 +47,7 @@ First review
    * - A 4:1 crossbar input cannot reach every candidate.
      - lesser
      - A staggered pattern, ``(n + 8 q) mod 32``, in which every candidate reaches five inputs in four or more elements.
-     - Bench runs ``functions`` (its crossbar and flop bank part) and ``sweep`` (every crossbar choice that the element order allows, in all tiles), with ``sweep_second`` for the switch-block codes that the first round leaves out
+     - Bench runs ``functions`` (its crossbar and flop bank part) and ``sweep`` (every crossbar choice that the element order allows, in all tiles), with ``sweep_second`` for the switch-block codes that the first round leaves out and, in its connection-block meshes, every connection-block code in every tile
    * - Toggle generators in phase let a swapped route pass the XOR check.
      - lesser
      - Configurable start value and toggle enable per generator, an enable per checker, and a clear command.

@@ -25,7 +25,7 @@ OWN_TILE_LIB ?= $(firstword $(wildcard $(TILE_VIEWS)/efpga_tile_slow.lib $(TILE_
 
 .PHONY: flat-timing physical-targets physical-targets-tile physical-targets-top cluster-path
 .PHONY: own-cases own-case-inputs flat-timing-case physical-targets-case cluster-path-case
-.PHONY: configuration-monitor-case flop-bank-equiv-case
+.PHONY: configuration-monitor-case flop-bank-equiv-case bench-fault-case
 
 # FLAT TIMING
 # Eight sta sessions, four modes at SS and FF, two at a time.
@@ -143,7 +143,8 @@ configuration-monitor-case:
 	  ! grep '^ERROR' $(MONITOR_CASE)/enable_after_frame.log | grep -qv 'configuration changed at a fab_clk edge'
 	@echo "configuration-monitor-case: fails on tests/cases/frame_engine_no_drain.patch as it must"
 
-own-cases: cluster-path-case physical-targets-case flat-timing-case configuration-monitor-case flop-bank-equiv-case
+own-cases: cluster-path-case physical-targets-case flat-timing-case configuration-monitor-case flop-bank-equiv-case \
+  bench-fault-case
 
 # The flop bank's equivalence proof must fail on a flop bank whose first
 # and-or takes its second data choice in place of its first.
@@ -156,3 +157,33 @@ flop-bank-equiv-case:
 	FLOP_BANK_WORK=$(FLOP_BANK_CASE)/work scripts/flop_bank_equiv.sh $(FLOP_BANK_CASE)/rtl/efpga_flop_bank.v; \
 	  test $$? -ne 0 && grep -q 'Unproven' $(FLOP_BANK_CASE)/work/yosys.log
 	@echo "flop-bank-equiv-case: fails on tests/cases/flop_bank_swapped_choice.patch as it must"
+
+# The bench must fail on faults that sign-off's mutants once left alive:
+# code 2 of one cluster input of one connection block inverted
+# (sweep_second's connection-block meshes), one cascade link cut and one
+# element cut that stay open while route_en is low, and one lane clock gate
+# whose test enable is stuck at 0 (capture). The patch places each fault in
+# the instance named by a plusarg, and each run must name it in its log.
+FAULT_CASE = $(OWN_CASES)/bench_faults
+FAULT_CASE_FILES = efpga_connection_block.v efpga_cut.v efpga_clock_gate.v
+FAULT_CASE_RTL = $(foreach file,$(BENCH_RTL),$(if $(filter $(notdir $(file)),$(FAULT_CASE_FILES)),$(FAULT_CASE)/$(file),$(file)))
+FAULT_CASE_RUNS = \
+  sweep_second:fault_connection=u_tile_7.g_row[2].g_col[2].u_cluster.u_connection_block \
+  capture:fault_cut=u_tile_2.g_row[2].g_col[1].u_cluster.g_cone[2].g_cascade.u_link_cut \
+  capture:fault_cut=u_tile_5.g_row[2].g_col[0].u_cluster.g_element[5].u_element_cut \
+  capture:fault_gate=u_tile_3.u_config_lanes.g_lane[13].g_group[1].u_clock_gate
+
+bench-fault-case:
+	rm -rf $(FAULT_CASE) && mkdir -p $(FAULT_CASE)/rtl
+	cp $(addprefix rtl/,$(FAULT_CASE_FILES)) $(FAULT_CASE)/rtl/
+	patch -s -d $(FAULT_CASE) -p1 < tests/cases/cut_gate_connection_faults.patch
+	$(BENCH_VERILATOR) --Mdir $(FAULT_CASE)/obj tb/models/asap7_cells.v $(FAULT_CASE_RTL) tb/efpga_tb.sv \
+	  > $(FAULT_CASE)/build.log 2>&1 || { tail -20 $(FAULT_CASE)/build.log; exit 1; }
+	@set -f; failed=0; index=0; for item in $(FAULT_CASE_RUNS); do \
+	  index=$$((index + 1)); run=$${item%%:*}; fault=$${item#*:}; log=$(FAULT_CASE)/$$index.log; \
+	  $(FAULT_CASE)/obj/Vefpga_tb +verilator+seed+1 +test=$$run +$$fault +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  hits=$$(grep -c '^CASE FAULT at' $$log); verdict=$$(grep -h '^BENCH' $$log | tail -1); \
+	  printf '%-13s %-75s %s\n' $$run "$$fault" "$$verdict"; \
+	  if [ "$$hits" != 1 ] || ! echo "$$verdict" | grep -q '^BENCH FAIL'; then failed=1; fi; \
+	done; test $$failed = 0
+	@echo "bench-fault-case: every run fails on tests/cases/cut_gate_connection_faults.patch as it must"
