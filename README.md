@@ -115,7 +115,7 @@ and `runs/tile-24-reports.txt`, the top's in `runs/top-20.rst` and
 | scan chains | 16, balanced within 5% | tile chains 2,634 and 2,635 flops with six lockup latches; top chains 2,895 to 2,898 (0.10%), scan check PASS at both levels | tile-24, top-20 |
 | flops per phase in a tile | within 1% | 1,312 / 1,323 / 1,317 / 1,317 (scan check) | tile-24 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, CI at 3f4e589 |
-| mutants caught | 85% of 30, 70% of 20 | tile 26/30 and 20/20, top 28/30 and 19/20 | sign-off mutants, CI at 3f4e589 |
+| mutants caught | 85% of 30, 70% of 20 | tile 29/30 and 20/20, top 30/30 and 19/20 | sign-off mutants at c9b13b2 (`--only lock,design,bench,coverage,mutants`, tile_mut and top_mut) |
 | shift simulation through every chain | passes on the final netlist | PASS: all 16 chains of the top's ECO netlist with the ECO tile's netlist, 2,096 bits over 3,026 cycles, no error (`scripts/shift_sim.sh`) | top-20 |
 
 ## RTL freeze
@@ -158,7 +158,13 @@ Two more changes have followed, after tile-17 and top-17:
   without the drain (`tests/cases/frame_engine_no_drain.patch`) and fails
   with 8 errors, as it must.
 
-The bench passes all ten runs on this RTL. CI's test command (`.ci/run`)
+The bench passes all ten runs on this RTL. Since then it has gained
+seven connection-block meshes in `sweep_second`, which show every
+connection-block code in every tile, and an eleventh run, `capture`, with
+one capture edge in test mode between two traffic cycles (the tile's list
+has it as its tenth). All eleven pass on the RTL, and
+`make bench-fault-case` places four faults that sign-off's mutants had
+left alive and sees the bench fail on each. CI's test command (`.ci/run`)
 passed on it at commit 3f4e589 in a clean checkout with an empty HOME on a
 new machine (15 steps, 0 failed), its sign-off groups (lock, design, bench,
 coverage, mutants) included at both levels, with the same mutant survivors
@@ -255,11 +261,25 @@ Each stands in `signoff/pending` with its figure.
   same result. `scripts/segments.tcl` stands in.
 - The locked planned sizes (50,000 cells for a tile and 26,000 for the top)
   are twice the requirements' 25,000 and 13,000 (row `locked_sizes`).
-- Mutant survivors that want better tests: a lane clock gate's test enable
-  stuck at 0, a link cut's enable stuck at 1 and a switch-block force_low
-  stuck at 0 (tile); a connection-block code that no sweep selects, the
-  link cut enable, and stage 1 of the fab-side ring reset synchronizer
-  stuck at 1 (top).
+- Mutant survivors in the runs tile_mut and top_mut (c9b13b2). Tile,
+  mutant 18: the force_low of cluster (3, 0)'s switch-block track 12 on the
+  east side stuck at 0. Only the capture run closes the cuts while user
+  flops load, and its one configuration reads 16 of the 64 incoming tracks
+  of a cluster, not this one; more capture configurations would be needed
+  to read every track. Top, mutant 92: stage 1 of the fab-side ring reset
+  synchronizer stuck at 1, which releases the frame engine's command reset
+  one fab_clk edge early. With fab_clk running the FIFO's read side waits
+  longer than that for the write pointer at zero, so no traffic shows it.
+  It shows only when fab_clk is stopped through a ring reset and the node
+  acknowledges a command before fab_clk runs again, with both FIFO pointers
+  at zero. There the RTL loses that command, and the FIFO takes no further
+  command until the next reset, while the mutant executes it (a scratch
+  run on the mutant netlist of top_mut: status 0 instead of loading after
+  two acknowledged load-starts). The interface specification refuses a
+  packet while either domain is in reset, so this is a fault of the RTL,
+  which stays as frozen; the bench has no run for it.
+- The capture run and the connection-block meshes have not been run on the
+  netlists (sign-off `gatesim`).
 - The ECO counts routing markers only on the nets that it routed again;
   the clearing stage also fails on any rise of the die's count. Tile-17's
   second try showed that the ECO's count can stay at zero while the router
