@@ -1,6 +1,7 @@
 import random
 
 from bitstream import COLUMNS, EAST, LANES, PORT_TRACKS, ROWS, WEST, TileBits, TopBits, frames, lane_length
+from fabric import crossbar_candidate
 from sweep import XNOR4, XOR4, chain_top
 
 # CLUSTER FIELDS
@@ -33,10 +34,6 @@ def shift_lanes(bits, word):
         if first < len(bits):
             shifted[first] = word >> lane & 1
     return shifted
-
-
-def crossbar_candidate(element_input, select):
-    return (element_input + 8 * select) % 32
 
 
 def solve_pairs(count, first_bit, before_ok, after_ok, prefer):
