@@ -40,5 +40,21 @@ set_false_path -from [get_ports trk_in*] -to [get_cells -of_objects [get_pins -h
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
-write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
+set liberty $views/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $liberty
+
+# PIN LIMITS
+# write_timing_model gives the pins no design rules, and its checks are
+# scalars taken at a sharp input edge. Each input pin gets the cells' own
+# 320 ps transition limit and each output pin the 10 fF load of the tile's
+# port budget, so that the top repairs its nets to the tiles and sign-off
+# judges them there: top-20 reached tile inputs with up to 849 ps.
+set file [open $liberty]
+set text [read $file]
+close $file
+regsub -all {direction : input;} $text "direction : input;\n      max_transition : 320;" text
+regsub -all {direction : output;} $text "direction : output;\n      max_capacitance : 10;" text
+set file [open $liberty w]
+puts -nonewline $file $text
+close $file
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
