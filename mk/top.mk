@@ -139,6 +139,26 @@ top-eco: $(TOP_VARIANTS)/eco/6_final.gds
 
 .PHONY: top-eco
 
+# DESIGN REPAIR BY ECO (a try, not in the top's flow)
+# The ECO above with repair_design at no margin ahead of the hold buffers,
+# on tile views that carry their pins' limits, in a variant of its own
+# (runs/top-21.rst). Its clearing stage stopped on 17 markers at the new
+# buffers in the spine, and the report stage was then run on the ECO's
+# own database to read its timing (make top-eco-repair-report).
+TOP_REPAIR_SETTINGS = $(TOP_ECO_SETTINGS) ECO_DESIGN_REPAIR=1 ECO_SLEW_MARGIN=0 ECO_MARKERS_ALLOWED=40
+
+top-eco-repair:
+	mkdir -p $(TOP_VARIANTS)/eco21
+	$(call top_orfs_variant,eco21) $(TOP_REPAIR_SETTINGS) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(TOP_VARIANTS)/eco21/6_1_fill.odb $(TOP_VARIANTS)/eco21/6_0_eco.odb
+	$(call top_orfs_variant,eco21) ECO_CLEAR_MARKED=1 ECO_CLEAR_INPUT=$(abspath $(TOP_VARIANTS))/eco21/6_0_eco.odb \
+	  run RUN_SCRIPT=flow/common/eco_clear.tcl RUN_LOG_NAME_STEM=6_0_eco_clear
+
+top-eco-repair-report:
+	$(call top_orfs_variant,eco21) do-6_report
+
+.PHONY: top-eco-repair top-eco-repair-report
+
 # ROUTED PICTURE
 doc/top_routed.png: $(TOP_FINAL)/6_final.gds flow/efpga_top/placement_picture.py
 	PICTURE_ODB=$(TOP_FINAL)/6_final.odb PICTURE_PNG=$@ openroad -python -no_splash -exit flow/efpga_top/placement_picture.py

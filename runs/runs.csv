@@ -99,3 +99,6 @@ top-20,top,ECO stage run again with the committed script (variant ecocheck; data
 tile-25,tile,a try on tile-24's ECO database: 13 copies of the x1 cells on failing paths (make tile-eco-clone; 6 markers on its nets; not used),-24.1,-225,6.3,,832,,,ddcbcb4
 top-20,top,gate simulation with the cut cells delayed (signoff/efpga_top-gatesim.toml; gatesim PASS 20 of 20; the main configuration OPEN on two tool rows),15.6,,1.1,0,0,3462.2,25320,f7cde8e
 top-20,top,whole sign-off run (SIGNOFF OPEN: 27 passed; open gatesim and levels on their rows; figures recorded),15.6,,1.1,0,0,3462.2,25320,0aa9474
+tile-24,tile,whole sign-off run (SIGNOFF OPEN: 23 passed; open slack and two tool rows; figures recorded; bench of d34475b),-15.8,-190,6.3,0,0,4285.7,31320,d34475b
+top-20,top,electrical check on the views with pin limits (views_eco21; 66 input pins over 320 ps and 53 output pins over 10 fF at SS),15.6,,1.1,,,3462.2,25320,58b456b
+top-21,top,ECO try on top-19's routed base with repair_design on the views with pin limits (variant eco21; 147 buffers; clearing stage stopped on 17 markers; flat shift +31.9 ps against -53.8; not used),15.2,0,1.0,,699,3473.3,,58b456b

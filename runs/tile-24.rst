@@ -139,3 +139,38 @@ Gate simulation, ``--only gatesim -j 4`` (build/signoff/tile24_gatesim,
 07:40 to about 10:30 on 24 December, beside the top's runs): PASS, every
 bench run on the synthesized and the final netlist from three random starts
 and from all ones, with the 900 cut gates delayed as ``[sim]`` states.
+
+Whole sign-off run (24 December, 19:38 to 23:11)
+------------------------------------------------
+
+The tile's first whole ``signoff run`` since tile-12, on tile-24's ECO
+database and the bench of commit d34475b, beside the top's runs and a
+mutant study:
+
+.. code-block:: text
+
+   signoff run signoff/efpga_tile.toml -j 4 --record --out build/signoff/tile24_whole
+   SIGNOFF OPEN efpga_tile-virus (not signed off): 23 passed; open: slack,
+     constrained, exceptions; not applicable: frozen, macros, antenna,
+     rebuilt, levels, goals, faults, record
+   OPEN  slack       setup -15.8 ps in func and config at SS, 34 of 13,272 endpoints,
+                     -0.19 ns; hold +6.3 ps (FF), met in every mode and corner
+   OPEN  constrained 1,179 timer loop breaks in func and config, 892 in shift and capture
+   OPEN  exceptions  the cascade link bound (segments.sdc:40) matches no timed path
+   PASS  drc         258 rules on 36 of 88 windows, no rule broken outside the
+                     13 classes that stock blocks break too
+   PASS  lvs, equiv, rtl, structure, crossings, placement, grid, routing,
+         parasitics, electrical (slew at most 0.241 ns), corners, clocks, sdc
+   PASS  power       10.99 mW at TT on test=virus, 100% of 102,281 pins annotated
+   PASS  ir          0.226% VDD (1.58 mV), 0.275% VSS (1.92 mV) against 0.6%
+   PASS  gatesim     18 of 18, every run on both netlists from three random starts and all ones
+   PASS  mutants     26 of 30 and 20 of 20
+   PASS  bench, coverage, design, size, lock
+   N/A   record      21 figures written to runs/signoff.csv
+
+Every open item stands on its pending row (``tile_setup``,
+``efpga_tile:slack:setup/*`` and the two ``tool:`` rows), so the run reads
+OPEN and not FAIL. The run took 12,757 s at four jobs, most of it the
+netlist simulations behind gatesim, power and mutants. Its bench is that of
+commit d34475b; the capture run and the connection-block meshes that came
+after it were not part of it.

@@ -21,8 +21,10 @@ later changes, each with its reason (see RTL freeze). Both levels go from
 the RTL through scan, clock trees and routing to a GDS, and each level's
 final database is an ECO on its routed database. Every figure below comes
 from tile-24 and top-20 on the RTL of commit 73bb6e1 (the current RTL), and
-`signoff run` has run on both final databases, check group by check group
-as listed below. Every miss stands in `signoff/pending`.
+a whole `signoff run` has been made on each level's final database (tile:
+build/signoff/tile24_whole, top: build/signoff/top20_whole), both SIGNOFF
+OPEN, besides the check groups listed below. Every miss stands in
+`signoff/pending`.
 
 - Tile-24 (`runs/tile-24.rst`): the routed base (`make tile-final`) and the
   ECO (`make tile-eco`), which adds 6 hold buffers and moves the cells of
@@ -41,6 +43,12 @@ as listed below. Every miss stands in `signoff/pending`.
 
 What passes and what does not (details in the sign-off table and open items):
 
+- The tile's whole `signoff run` (24 December, build/signoff/tile24_whole,
+  `-j 4 --record`, 19:38 to 23:11, bench of commit d34475b) reads SIGNOFF
+  OPEN: 23 checks pass, DRC, LVS, power, IR, gate simulation (18 of 18)
+  and mutants (26 of 30, 20 of 20) among them, and slack, constrained and
+  exceptions are open on their rows (`runs/tile-24.rst`). Its 21 figures
+  are in `runs/signoff.csv`.
 - The tile passes every check of its first group but slack (setup -15.8 ps
   in func and config at SS, 34 endpoints) and the two tool rows; its DRC,
   LVS, power, IR and gate simulation pass. The first group, run again on
@@ -69,7 +77,7 @@ What passes and what does not (details in the sign-off table and open items):
 
 | check | tile (tile-24) | top (top-20) |
 |---|---|---|
-| lock, size, structure, placement, parasitics, corners, grid, sdc, crossings, clocks, electrical | PASS | PASS; clocks: fab_clk port skew 34.5 ps against 55.6 ps; electrical: slew at most 0.316 ns against 0.32 ns (top-19: 0.3344 ns over) |
+| lock, size, structure, placement, parasitics, corners, grid, sdc, crossings, clocks, electrical | PASS | PASS on the views without pin limits; clocks: fab_clk port skew 34.5 ps against 55.6 ps; electrical: slew at most 0.316 ns against 0.32 ns (top-19: 0.3344 ns over). On the views of commit 58b456b, which give the tile's pins their limits, electrical fails: 66 tile input pins over 320 ps (worst 0.849 ns) and 53 output pins over 10 fF (worst 27.5 fF), build/signoff/top20_electrical_views21, rows `efpga_top:electrical:*` |
 | routing | PASS | PASS: 0 opens, 0 shorts (top-19: 2 M2 shorts left by its ECO) |
 | macros | not applicable | PASS |
 | equivalence, rtl | PASS | PASS (the tile `scan_in` pins held at 0 under `[[inserted]]`) |
@@ -79,11 +87,11 @@ What passes and what does not (details in the sign-off table and open items):
 | power and IR, virus workload | PASS: 10.99 mW at TT; IR 0.226% VDD, 0.275% VSS against 0.6% | PASS: 100.2 mW at TT, each tile's 10.987 mW (tile-24) added; IR 0.588% VDD, 0.605% VSS against 1.8% |
 | power and IR, shift workload | PASS: 7.584 mW at TT; IR 0.105% VDD, 0.105% VSS against 0.6% | PASS: 65.99 mW at TT, each tile's 7.584 mW (tile-24) added; IR 0.400% VDD, 0.414% VSS against 1.8% |
 | gate simulation | PASS: every bench run on the synthesized and final netlists from three random starts and from all ones (`--only gatesim -j 4`, 07:40 to 10:30) | open on two `tool:` rows: 2 of 20 items pass in `signoff/efpga_top.toml` (the shift run); the other nine runs fail from the second random start, as the tiles' RTL loops oscillate with no delay. Stand-in, `signoff/efpga_top-gatesim.toml` (the same configuration with the cut cells delayed 20 ps): all 20 items pass, every bench run on both netlists from three random starts and from all ones (build/signoff/top20_gatesim_delayed) |
-| levels | not applicable | OPEN: the tile has no passing whole run |
+| levels | not applicable | OPEN: the tile's whole run reads OPEN, not PASS (tile24_whole) |
 | design, bench, coverage, mutants | PASS in CI on the RTL | PASS in CI on the RTL |
 | frozen, rebuilt, faults | not applicable (nothing frozen, rebuilt or planted is listed) | not applicable |
-| goals, record | not run in a whole run: alone (`--only frozen,rebuilt,goals,faults,record`, build/signoff/tile24_project) record reads ERROR, as the checks that ran gave no figure | in the whole run (top20_whole): goals PASS; record wrote the run's figures to `runs/signoff.csv` (`--record`) |
-| whole run | not made since tile-12 | SIGNOFF OPEN (top20_whole): 27 passed; open: gatesim, levels; DRC PASS (2,982 s), mutants 28 of 30 and 19 of 20 |
+| goals, record | in the whole run (tile24_whole): goals not applicable (no goal has a bound); record wrote the run's 21 figures to `runs/signoff.csv` | in the whole run (top20_whole): goals PASS; record wrote the run's figures to `runs/signoff.csv` (`--record`) |
+| whole run | SIGNOFF OPEN (tile24_whole): 23 passed; open: slack, constrained, exceptions, each on its row; DRC, power, IR, gatesim 18 of 18, mutants 26 of 30 and 20 of 20 pass | SIGNOFF OPEN (top20_whole): 27 passed; open: gatesim, levels; DRC PASS (2,982 s), mutants 28 of 30 and 19 of 20 |
 
 The checks ran in groups, each with its own `--out` under `build/signoff`:
 `--only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels`,
@@ -174,6 +182,20 @@ as listed under open items.
 
 Each stands in `signoff/pending` with its figure.
 
+- **Tile pins at the top** (rows `efpga_top:electrical:slew/*` and
+  `efpga_top:electrical:capacitance/*`): the tile's views gave their pins
+  no design rules, and their checks are scalars taken at a sharp edge, so
+  neither the top's repair nor its sign-off saw slow edges at the tiles.
+  Top-20 reaches the far tiles' `cfg_data`, `cfg_shift` and `scan_in` pins
+  with up to 849 ps, and loads `trk_out` pins with up to 27.5 fF. Since
+  commit 58b456b the views give every input pin a 320 ps transition limit
+  and every output pin a 10 fF load (`flow/efpga_tile/abstract.tcl`). An
+  ECO that repaired those nets on top-19's routed base (variant eco21,
+  `runs/top-21.rst`) took flat timing in shift and capture from -53.8 to
+  +31.9 ps, but its clearing stage stopped on 17 routing markers at the new
+  buffers in the spine, so top-20 stays the final top. The repair belongs
+  in the top's flow, on a new base built on these views.
+
 - **Tile setup** (rows `tile_setup`, `efpga_tile:slack:setup/*`): -15.8 ps
   in func and config at SS, 34 of 13,272 endpoints, -0.19 ns in all
   (tile-24, the same as tile-23; tile-17 on the freeze's flop bank: -16.6
@@ -216,7 +238,18 @@ Each stands in `signoff/pending` with its figure.
   150 ps in four hold buffers and the input buffer inside the far tile
   (tile-24 repaired hold at its cfg_data port against a zero minimum
   input delay), and the frame engine's phase 3 clock reaches it 194 ps
-  later than the tile's phase 0 flop (build/own/flat_shift_SS.rpt).
+  later than the tile's phase 0 flop (build/own/flat_shift_SS.rpt). The
+  first of those buffers takes 427 ps, because the net reaches the tile
+  pin with an 838 ps transition (see tile pins at the top above). In func
+  and config the top's spine takes 572 and 581 ps from one tile's `trk_out`
+  to another tile's `trk_in`, against the top's 420 ps share of a spine
+  segment in the specification, and an input register's route reaches
+  `trk_in` 798 ps after its clock, against the tile's 540 ps input delay.
+  The views time `trk_in` only against the track input register and leave
+  the bypassed routes into flop banks out, so the top's own timing gave the
+  worst of these routes +31.8 ps and nothing sped up the spine's row muxes
+  (OA211x2, 130 to 160 ps a row). A top budget for the spine share is the
+  next fix.
 - **Top gate simulation** (`tool:` rows `efpga_top:gatesim:synth/*`,
   `efpga_top:gatesim:final/*`): at the top (top-20), 9 of the 10 bench
   runs fail from random starts on both netlists in `signoff/efpga_top.toml`,
@@ -279,7 +312,10 @@ Each stands in `signoff/pending` with its figure.
   packet while either domain is in reset, so this is a fault of the RTL,
   which stays as frozen; the bench has no run for it.
 - The capture run and the connection-block meshes have not been run on the
-  netlists (sign-off `gatesim`).
+  netlists (sign-off `gatesim`). The capture run pulses the four scan
+  phases together, where the specification's capture mode gives each phase
+  one staggered pulse, and the configuration monitor does not judge the
+  first fab_clk edge after test mode.
 - The ECO counts routing markers only on the nets that it routed again;
   the clearing stage also fails on any rise of the die's count. Tile-17's
   second try showed that the ECO's count can stay at zero while the router
@@ -331,6 +367,7 @@ make tile-eco          # the ECO on the routed tile (hold buffers, SLVT on faili
 make tile-eco-views    # the ECO tile's LEF and Liberty, one corner a session
 make tile-eco-clone    # a try, not in the flow: copies of the cells that drive the failing paths (runs/tile-25-clone.rst)
 make top-final         # the top to GDS, on the ECO tile's views
+make top-eco-repair    # a try, not in the flow: the ECO with repair_design on views with pin limits (runs/top-21.rst)
 make top-eco           # the ECO on the routed top (hold buffers, one repeater moved, SLVT on failing paths, marked nets routed again), the top's final database
                        # top-20: make top-eco TILE_VIEWS=build/flow/efpga_tile/views (the routed base tile's views)
 make signoff           # both levels from the sources, sign-off and own checks
