@@ -102,3 +102,4 @@ top-20,top,whole sign-off run (SIGNOFF OPEN: 27 passed; open gatesim and levels 
 tile-24,tile,whole sign-off run (SIGNOFF OPEN: 23 passed; open slack and two tool rows; figures recorded; bench of d34475b),-15.8,-190,6.3,0,0,4285.7,31320,d34475b
 top-20,top,electrical check on the views with pin limits (views_eco21; 66 input pins over 320 ps and 53 output pins over 10 fF at SS),15.6,,1.1,,,3462.2,25320,58b456b
 top-21,top,ECO try on top-19's routed base with repair_design on the views with pin limits (variant eco21; 147 buffers; clearing stage stopped on 17 markers; flat shift +31.9 ps against -53.8; not used),15.2,0,1.0,,699,3473.3,,58b456b
+top-21,top,new base on the views with pin limits (make top-final TOP_WORK=build/flow/efpga_top21; 1399 placement repair buffers; hold -3.9 ps left after the tree; judged at global route; detailed route not read),,,-3.9,0,,,,85b8897

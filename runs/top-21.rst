@@ -117,12 +117,34 @@ tiles gain 139 ps. ``repair_design`` ran at no margin on the ECO's
 estimated wires, so a few pins stay just over their limits on the routed
 ones. The func and config misses are not changed.
 
+A new base on the views with the pin limits
+-------------------------------------------
+
+The top's flow from synthesis on the routed base tile's views, now with
+the pin limits, in a work folder of its own, eight threads:
+
+.. code-block:: text
+
+   make top-final TOP_WORK=build/flow/efpga_top21 TILE_VIEWS=build/flow/efpga_tile/views \
+     TILE_GDS=build/flow/efpga_tile/results/asap7/efpga_tile/eco/6_final.gds FLOW_CORES=8
+
+   synthesis                 1_2_yosys.v identical to top-19's
+   placement repair          213 slew and 523 capacitance violations,
+                             1,399 buffers in 658 nets   (top-19: 206, 49, 740 in 181)
+   repair after the tree     setup: no endpoint misses; hold: -3.9 ps left at
+                             u_io_band/g_input[126].data_q   (top-19: -0.56 ps)
+   global route              no overflow, 8.59% of the resources   (top-19: 8.60%)
+
+Detailed routing was still running when this record was written, and
+nothing after global route has been read.
+
 What follows
 ------------
 
 The repair belongs in the top's flow, where the placer and the router see
-the buffers from the start: a new top base on the views with the pin
-limits. The spine misses in func and config need a budget of their own at
+the buffers from the start: the new base above, taken through its route,
+the ECO (whose repeater and net names in ``mk/top.mk`` must be read again
+for it) and sign-off. The spine misses in func and config need a budget of their own at
 the top (see the flat timing row in ``signoff/pending``); the pin limits do
 not reach them, because the spine's slowest cells drive their rows with
 transitions of 110 to 200 ps, under the limit.

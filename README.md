@@ -194,7 +194,10 @@ Each stands in `signoff/pending` with its figure.
   `runs/top-21.rst`) took flat timing in shift and capture from -53.8 to
   +31.9 ps, but its clearing stage stopped on 17 routing markers at the new
   buffers in the spine, so top-20 stays the final top. The repair belongs
-  in the top's flow, on a new base built on these views.
+  in the top's flow: a new base on these views (`make top-final
+  TOP_WORK=build/flow/efpga_top21`) inserted 1,399 buffers in placement
+  (top-19: 740) and reached global route with no overflow; its detailed
+  route and everything after it have not been read.
 
 - **Tile setup** (rows `tile_setup`, `efpga_tile:slack:setup/*`): -15.8 ps
   in func and config at SS, 34 of 13,272 endpoints, -0.19 ns in all
