@@ -73,18 +73,18 @@ bits  field   meaning
 3:0   node    address of the node; the fabric's is 1
 ====  ======  =======================================
 
-======  ===============  ================================================================
+======  ===============  ===================================================================================
 opcode  command          payload
-======  ===============  ================================================================
+======  ===============  ===================================================================================
 0       (none)           never accepted
-1       load-start       bits 8:0 are the load mask (bit ``t`` tile ``t``, bit 8 the top)
+1       load-start       bits 8:0 are the load mask (bit ``t`` tile ``t``, bit 8 the top), bits 31:9 ignored
 2       frame            the frame word
 3       enable           ignored
 4       clear-flags      ignored
 5       read-status      replaced by the status word
 6       read-flags-low   replaced by flags 31 to 0
 7       read-flags-high  replaced by flags 63 to 32
-======  ===============  ================================================================
+======  ===============  ===================================================================================
 
 The node forwards every symbol one ``ring_clk`` cycle after it arrives. It
 accepts a packet when the header's node field matches, its ack bit is clear,
@@ -95,8 +95,9 @@ pass. A command of opcode 1 to 4 is written to the FIFO after its fourth
 payload byte. Any other packet is forwarded unchanged, and the ring master
 sees it return without an ack.
 
-A symbol with ``start`` set always begins a new packet, so a packet cut short
-by a new header is dropped and is not executed, even if it was acknowledged.
+A valid symbol with ``start`` set always begins a new packet, so a packet cut
+short by a new header is dropped and is not executed, even if it was
+acknowledged.
 A valid symbol outside a packet is forwarded unchanged and ignored.
 
 Registers
@@ -118,17 +119,24 @@ bit   name       meaning
 Flags (read-flags-low and read-flags-high): bit ``k`` is checker ``k``'s
 sticky flag. Register values cross from ``fab_clk`` to ``ring_clk`` through
 two-flop synchronizers, one for each bit, so a read returns a value at most
-three ``ring_clk`` cycles and two ``fab_clk`` cycles old. Each bit is sampled
-on its own, so bits that change together may be read from different cycles.
+three ``ring_clk`` cycles and two ``fab_clk`` cycles old, counted in edges
+of each clock back from the ``ring_clk`` edge that drives each byte. Each bit
+is sampled on its own, so bits that change together may be read from
+different cycles.
 
 Commands
 ========
 
-The frame engine takes one command from the FIFO each ``fab_clk`` cycle.
+The frame engine takes one command from the FIFO each ``fab_clk`` cycle. A
+command that finds the FIFO empty is taken at the third ``fab_clk`` edge after
+the ``ring_clk`` edge that samples its last payload byte, or at the fourth if
+the pointer synchronizer resolves late, and its effect (``route_en``,
+``cfg_shift``) follows at the next edge.
 
-*load-start.* Sets loading, clears valid, sets aborted and stores the load
-mask. ``route_en`` and ``soc_cfg_done`` fall in the next cycle and the user
-flops are held in reset.
+*load-start.* Sets loading, clears valid, stores the load mask and sets the
+aborted flag, which status bit 2 shows once no load is in progress.
+``route_en`` and ``soc_cfg_done`` fall in the next cycle and the user flops
+are held in reset.
 
 *frame.* While loading, drives the word on ``cfg_data`` (which holds it until
 the next frame) and strobes ``cfg_shift`` for one cycle of every tile in the mask, and the top's lanes when bit
@@ -146,10 +154,12 @@ enable that reaches the frame engine sooner after the last frame of a load,
 as when the host queues it right behind that frame while ``fab_clk`` is
 stopped, is held in the frame engine until the lanes have taken the frame:
 ``route_en`` then rises at the fourth ``fab_clk`` edge after the frame was
-taken, never earlier. An enable that comes later raises ``route_en`` in the
-next cycle. No configuration bit changes while ``route_en`` is
-high. The bench's configuration monitor fails any run in which one does, and
-its ``enable_after_frame`` run queues the enable right behind the last frame.
+taken, never earlier. The engine goes on taking commands meanwhile, and a
+load-start among them cancels the rise. An enable that comes later raises
+``route_en`` in the next cycle. No configuration bit changes while
+``route_en`` is high. The bench's configuration monitor fails any run in which
+one does, and its ``enable_after_frame`` run queues the enable right behind the
+last frame.
 
 *clear-flags.* Clears every checker flag in the next cycle, unless a checker
 sees a difference in that cycle, in which case its flag stays set.
@@ -157,9 +167,15 @@ sees a difference in that cycle, in which case its flag stays set.
 ``soc_cfg_done`` is ``route_en``, held low while ``test_mode`` is high, as the
 tiles' ``route_en`` is. Counting the ``fab_clk`` edge at which
 ``route_en`` rises as edge 0, the user reset is released at edge 1, and the
-user flops (I/O registers, generators, checkers, flags, cluster flop banks
-and track registers) load for the first time at edge 2. The first ``soc_in``
-value that enters the fabric is the one sampled at edge 2.
+user flops (I/O registers, generators, checkers, flags, the
+``soc_test_fail`` register, cluster flop banks and track registers) load for
+the first time at edge 2. The first ``soc_in`` value that enters the fabric is
+the one sampled at edge 2. When a load-start makes ``route_en`` fall at edge
+0, the user flops load once more at edge 1 with the cuts closed, so
+``soc_out`` shows one word that may be neither the function's output nor 0.
+They take their reset values at edge 2. Under ``fab_rst_n``, ``route_en``
+falls and the user reset is asserted at the first ``fab_clk`` edge, and the
+flops reset at the second.
 
 Resets
 ======
@@ -167,7 +183,8 @@ Resets
 ====================  ==================================================================================================================================================================================================
 event                 outcome
 ====================  ==================================================================================================================================================================================================
-both resets asserted  power-on: valid and aborted clear, everything else as for each reset alone
+both resets asserted  power-on: valid and aborted clear, everything else as for each reset alone.
+                      An overlap shorter than three cycles of the slower clock, or one reset asserted within that time of the other's release, may or may not act as a power-on.
 ``fab_rst_n`` alone   ``route_en`` and ``soc_cfg_done`` low, user flops and flags cleared, FIFO emptied, a load in progress ends (aborted stays set); configuration bits and valid kept
 ``ring_rst_n`` alone  the node drops the packet in flight and forwards nothing until the next header, FIFO emptied, a load in progress ends; ``route_en`` and user flops keep running; configuration bits and valid kept
 ====================  ==================================================================================================================================================================================================

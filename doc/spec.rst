@@ -307,13 +307,14 @@ I/O blocks
 
 *Input block ``i``.* Its register drives ``N_0[i]``. It has three
 configuration bits: generator select, start value and toggle enable. With the
-generator off, the register loads ``soc_in[i]`` every cycle. With it on, the
-register is the toggle generator: it resets to the start value and inverts
-itself every cycle while the toggle enable is set. The start values let
-neighbouring routes carry different patterns.
+generator off, the register resets to 0 and loads ``soc_in[i]`` every cycle.
+With it on, the register is the toggle generator: it resets to the start value
+and inverts itself every cycle while the toggle enable is set. The start
+values let neighbouring routes carry different patterns.
 
-*Output block ``j``.* Its register loads ``S_(-1)[j]`` and drives
-``soc_out[j]``.
+*Output block ``j``.* Its register loads ``S_(-1)[j]``, drives
+``soc_out[j]`` and resets to 0, so ``soc_out`` is 0 while the user flops are
+in reset.
 
 *Checker ``k``.* It compares output registers ``2k`` and ``2k+1`` when its
 enable bit is set and sets sticky flag ``k`` on a difference. The flags are
