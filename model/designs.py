@@ -76,7 +76,7 @@ def passthrough_tile():
     mapping = {}
     for row in range(ROWS):
         for track in range(TRACKS):
-            target = {0: (17 - track) % 16, 1: 32 + track, 2: 16 + (track - 2) % 16, 3: 48 + (15 - track) % 16}[row]
+            target = {0: track, 1: 32 + (17 - track) % 16, 2: 16 + (17 - track) % 16, 3: 48 + track}[row]
             source = port(PORT_START[row] + track)
             builder.router.route(source, source, [port(target)], max_hops=2)
             mapping[PORT_START[row] + track] = target
@@ -212,7 +212,8 @@ def cascade_cluster(builder, row, column, links, rng, sources):
 # CLUSTER FUNCTIONS
 def random_cluster(builder, row, column, rng, coverage):
     """Random elements, crossbar, flop bank and outputs. Cluster input i is fed from port track i or i + 8 of its
-    own row, because a Wilton hop moves a signal by at most one track index and other tracks need long detours."""
+    own row, which reach it by straight hops. A turn moves most tracks to another index, so other tracks would
+    need detours through several turns."""
     bits = builder.bits
     nets = {number: port(PORT_START[row] + (number + 8 * rng.randrange(2)) % 16) for number in list(range(8)) + [15]}
     for element in range(8):
@@ -295,11 +296,11 @@ def functions():
     builder.observe(0, 2, 0, 8)
     far_flop(builder, 1, 12)
     builder.observe(0, 2, 1, 9)
-    builder.router.route(port(20), port(20), [port(36)], max_hops=2)
+    builder.router.route(port(20), port(20), [port(45)], max_hops=2)
     bits.input_register(1, 5, 0)
-    bits.output_register(2, 5, 0)
-    builder.router.route(port(21), port(21), [port(37)], max_hops=2)
-    routes = [(8, 8, 4), (12, 9, 3), (20, 36, 4), (21, 37, 2)]
+    bits.output_register(2, 12, 0)
+    builder.router.route(port(21), port(21), [port(44)], max_hops=2)
+    routes = [(8, 8, 4), (12, 9, 3), (20, 45, 4), (21, 44, 2)]
 
     # CASCADED CONES
     for row, links in ((0, (1, 2, 3)), (1, (2,)), (2, (1, 2, 3))):

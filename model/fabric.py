@@ -26,13 +26,21 @@ def incoming(tile, row, column, side, track):
     return ("sb", tile, row, 0, WEST, track)
 
 
+# Wilton turns of outgoing track t, codes 1 and 2 by outgoing side
+TURNS = {
+    NORTH: (lambda t: t + 1, lambda t: TRACKS - t),
+    EAST: (lambda t: 2 * TRACKS - 2 - t, lambda t: t - 1),
+    SOUTH: (lambda t: t + 1, lambda t: 2 * TRACKS - 2 - t),
+    WEST: (lambda t: TRACKS - t, lambda t: t - 1),
+}
+
+
 def switch_source(code, side, track):
     """Incoming (side, track) selected by codes 0 to 2 of outgoing (side, track)."""
     if code == 0:
         return (side + 2) % 4, track
-    if code == 1:
-        return (side + 1) % 4, (track + 1) % TRACKS
-    return (side + 3) % 4, (TRACKS - track) % TRACKS
+    turn = TURNS[side][code - 1](track) % TRACKS
+    return (side + 1) % 4 if code == 1 else (side + 3) % 4, turn
 
 
 def crossbar_candidate(element_input, select):

@@ -166,12 +166,12 @@ def generate(folder):
         seen_of[name] = emit(folder, name, design)
 
     # The meshes take every connection-block code that no sweep shows in every tile, and more meshes take the
-    # codes that a mesh leaves constant.
+    # codes that a mesh leaves constant. The bench loads MESHES of them, so any beyond those take random codes.
     missing = connection_coverage(designs, seen_of)
     print(f"sweeps show {sum(map(len, missing.values()))} of 1536 connection-block choices in some tile only or "
           f"in none")
     meshes = {}
-    while any(missing.values()):
+    while any(missing.values()) or len(meshes) < MESHES:
         assert len(meshes) < MESHES, f"more than {MESHES} connection-block meshes"
         more = connection_meshes(missing, len(sweep_designs) + len(meshes))
         for name, design in more.items():

@@ -1,3 +1,4 @@
+import math
 import random
 
 from bitstream import (COLUMNS, EAST, ENABLE_ALWAYS, ENABLE_INPUT15, ENABLE_LUT3, ENABLE_NEVER, FLOP_OFFSETS, PORT_START,
@@ -50,10 +51,18 @@ def chains(code):
     return groups
 
 
+def tail_class(code, key):
+    """Class (track mod 8) of the incoming track that a break at outgoing track key cuts off under code."""
+    _, _, side, track = key
+    return switch_source(code, side, track)[1] % 8
+
+
 def break_plan(rng, codes, barred=None):
-    """Each outgoing track is the cluster-output break of exactly one step of a round, two per output of a
-    cluster in each step, and every cycle and port path of each step's base code holds at least one break.
-    Tracks then leave the steps that barred names for them wherever a swap keeps every chain broken."""
+    """Each outgoing track is the cluster-output break of exactly one step of a round, and every cycle and port
+    path of each step's base code holds at least one break. In each step a cluster has two breaks on each output
+    and cuts off two incoming tracks of each class, because its connection block reads class k on inputs k and
+    k + 8 alone. Tracks also leave the steps that barred names for them where the search allows."""
+    barred = barred or {}
     step_of = {}
     for row in range(ROWS):
         for column in range(COLUMNS):
@@ -62,39 +71,79 @@ def break_plan(rng, codes, barred=None):
                 rng.shuffle(members)
                 for position, key in enumerate(members):
                     step_of[key] = position // 2
-    groups = {step: chains(codes[step]) for step in range(STEPS)}
+    cut_off = {(step, key): tail_class(codes[step], key) for step in range(STEPS) for key in step_of}
+    groups = [(step, members) for step in range(STEPS) for members in chains(codes[step])]
+    group_of = {(step, key): index for index, (step, members) in enumerate(groups) for key in members}
+    breaks = [sum(step_of[key] == step for key in members) for step, members in groups]
 
-    def open_groups():
-        return [(step, members) for step in range(STEPS) for members in groups[step]
-                if all(step_of[key] != step for key in members)]
-
-    for _ in range(2000):
-        unbroken = open_groups()
-        if not unbroken:
-            break
-        step, members = rng.choice(unbroken)
-        key = rng.choice(members)
-        row, column, side, track = key
-        partners = [(row, column, other, number) for other in range(4) for number in (track % 8, track % 8 + 8)
-                    if step_of[(row, column, other, number)] == step]
-        partner = rng.choice(partners)
-        step_of[partner], step_of[key] = step_of[key], step
-    else:
-        raise RuntimeError("no break plan closes every chain")
-
-    for key in sorted(step_of):
-        if step_of[key] not in (barred or {}).get(key, ()):
-            continue
+    def labels(key, step):
         row, column, _, track = key
-        partners = [(row, column, other, number) for other in range(4) for number in (track % 8, track % 8 + 8)]
-        rng.shuffle(partners)
-        for partner in partners:
-            if step_of[partner] in barred[key] or step_of[key] in barred.get(partner, ()):
-                continue
-            step_of[partner], step_of[key] = step_of[key], step_of[partner]
-            if not open_groups():
-                break
-            step_of[partner], step_of[key] = step_of[key], step_of[partner]
+        return (row, column, "output", step, track % 8), (row, column, "cut off", step, cut_off[(step, key)])
+
+    counts = {}
+    for key, step in step_of.items():
+        for label in labels(key, step):
+            counts[label] = counts.get(label, 0) + 1
+
+    def swap(first, second):
+        for key, step in ((first, step_of[second]), (second, step_of[first])):
+            breaks[group_of[(step_of[key], key)]] -= 1
+            breaks[group_of[(step, key)]] += 1
+            for label in labels(key, step_of[key]):
+                counts[label] -= 1
+            for label in labels(key, step):
+                counts[label] = counts.get(label, 0) + 1
+        step_of[first], step_of[second] = step_of[second], step_of[first]
+
+    def cost(first, second):
+        """Chains without a break, excess breaks or cut-off tracks in a class, and tracks in barred steps,
+        among those that swapping first and second can change."""
+        steps = (step_of[first], step_of[second])
+        touched = {group_of[(step, key)] for key in (first, second) for step in steps}
+        spread = {label for key in (first, second) for step in steps for label in labels(key, step)}
+        return (sum(not breaks[index] for index in touched), sum(max(0, counts.get(label, 0) - 2) for label in spread),
+                0.25 * sum(step_of[key] in barred.get(key, ()) for key in (first, second)))
+
+    # Annealed swaps inside one cluster keep 16 breaks a step. Half of them bring a track into a step whose
+    # chain has no break there.
+    unbroken = {index for index, count in enumerate(breaks) if not count}
+    uneven = sum(max(0, count - 2) for count in counts.values())
+    rounds = 200000
+    for attempt in range(rounds):
+        if not unbroken and not uneven and (not barred or attempt > rounds // 2):
+            break
+        temperature = 0.01 ** (attempt / rounds)
+        if unbroken and rng.random() < 0.5:
+            step, members = groups[rng.choice(sorted(unbroken))]
+            first = rng.choice(members)
+            row, column, _, track = first
+            others = [(row, column, side, number) for side in range(4) for number in (track % 8, track % 8 + 8)]
+            others = [key for key in others if step_of[key] == step] or \
+                [(row, column, side, number) for side in range(4) for number in range(TRACKS)
+                 if step_of[(row, column, side, number)] == step]
+        else:
+            row, column = rng.randrange(ROWS), rng.randrange(COLUMNS)
+            first = (row, column, rng.randrange(4), rng.randrange(TRACKS))
+            others = [(row, column, side, number) for side in range(4) for number in range(TRACKS)
+                      if step_of[(row, column, side, number)] != step_of[first]]
+        second = rng.choice(others)
+        before = cost(first, second)
+        swap(first, second)
+        after = cost(first, second)
+        change = sum(after) - sum(before)
+        if change > 0 and rng.random() >= math.exp(-change / temperature):
+            swap(first, second)
+            continue
+        uneven += after[1] - before[1]
+        for key in (first, second):
+            for step in range(STEPS):
+                index = group_of[(step, key)]
+                if breaks[index]:
+                    unbroken.discard(index)
+                else:
+                    unbroken.add(index)
+    if unbroken or uneven:
+        raise RuntimeError(f"no break plan: {len(unbroken)} chains without a break, {uneven} uneven")
     return step_of
 
 
@@ -474,13 +523,14 @@ def connection_meshes(missing, first_step):
     one of them. LUT k of a cluster shows on outputs k and k + 4, and these are read on inputs k, k + 4, k + 8
     and k + 12 of a neighbour. A cluster's LUTs are observed when its west neighbour reads the east side on one of
     them, and a column 0 cluster also reads the west side there, which carries the tile before it in the chain.
-    Codes that would leave such a read out wait for a later mesh."""
+    Codes that would leave such a read out wait for a later mesh. With no code missing, one mesh of random codes
+    is made."""
     rng = random.Random(first_step)
     pools = {key: sorted(codes) for key, codes in missing.items()}
     designs = {}
     top = chain_top("B")
     index = 0
-    while any(pools.values()):
+    while any(pools.values()) or not designs:
         assert index < 8, "connection-block meshes do not converge"
         codes = {}
         for row in range(ROWS):

@@ -21,9 +21,16 @@ module efpga_switch_block (
         wire [3:0] select;
 
         // WILTON PATTERN
+        localparam integer NEXT_TRACK = (side == 1) ? (30 - track) % 16
+                                      : (side == 3) ? (16 - track) % 16
+                                      : (track + 1) % 16;
+        localparam integer PREVIOUS_TRACK = (side == 0) ? (16 - track) % 16
+                                          : (side == 2) ? (30 - track) % 16
+                                          : (track + 15) % 16;
+
         assign choices[0] = track_in[16 * ((side + 2) % 4) + track];
-        assign choices[1] = track_in[16 * ((side + 1) % 4) + (track + 1) % 16];
-        assign choices[2] = track_in[16 * ((side + 3) % 4) + (16 - track) % 16];
+        assign choices[1] = track_in[16 * ((side + 1) % 4) + NEXT_TRACK];
+        assign choices[2] = track_in[16 * ((side + 3) % 4) + PREVIOUS_TRACK];
         assign choices[3] = cluster_out[track % 8];
 
         // The decode runs from static configuration bits, so it stays off the hop path.
