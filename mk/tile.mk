@@ -84,8 +84,13 @@ tile_orfs_variant = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(TILE_ORFS)) \
 
 TILE_ECO_FILES = flow/common/eco_hold.tcl flow/common/eco_setup.tcl flow/common/eco_clear.tcl \
 	$(wildcard constraints/efpga_tile/*.sdc)
-TILE_ECO_SETTINGS = ECO_SDC=constraints/efpga_tile/func.sdc ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=1 \
+# Tile-24's ECO ran with TILE24_ECO_SETTINGS (commit 7bc62a4); the net and
+# obstruction belong to that layout alone. Since tile-26 the clearing stage
+# takes the nets from the ECO's markers, as at the top.
+TILE24_ECO_SETTINGS = ECO_SDC=constraints/efpga_tile/func.sdc ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=1 \
 	ECO_CLEAR_NETS=u_scan_in_buffer_1_out ECO_CLEAR_OBSTRUCTIONS=M5,63.490,62.600,63.542,62.900
+TILE_ECO_SETTINGS = ECO_SDC=constraints/efpga_tile/func.sdc ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=12 \
+	ECO_CLEAR_MARKED=1
 
 # Each variant reruns when its scripts, constraints or settings change in
 # content, or when the routed base is made again.

@@ -106,9 +106,13 @@ top_orfs_variant = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(TOP_ORFS)) \
 # The ECO and the clearing stage are stages of their own: the clearing stage
 # starts from the ECO's database (6_0_eco.odb) and reruns alone when only
 # its script or settings change.
-TOP_ECO_SETTINGS = ECO_SDC=constraints/efpga_top/eco.sdc ECO_HOLD_BUFFERS=12 ECO_HOLD_SETUP_KEEP=20 ECO_ROUTE_PASSES=2 \
+# The two names belong to top-19's routed base, and top-20's ECO ran with
+# TOP20_ECO_SETTINGS (commit 7bc62a4). A new base names its own, if any.
+TOP20_ECO_SETTINGS = ECO_SDC=constraints/efpga_top/eco.sdc ECO_HOLD_BUFFERS=12 ECO_HOLD_SETUP_KEEP=20 ECO_ROUTE_PASSES=2 \
 	ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=12 ECO_ROUTE_AGAIN_NETS=net1218 \
 	ECO_MOVE_PATTERN=wire1179 ECO_MOVE_DISTANCE=60
+TOP_ECO_SETTINGS = ECO_SDC=constraints/efpga_top/eco.sdc ECO_HOLD_BUFFERS=12 ECO_HOLD_SETUP_KEEP=20 ECO_ROUTE_PASSES=2 \
+	ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=12
 TOP_CLEAR_SETTINGS = ECO_CLEAR_MARKED=1 ECO_CLEAR_INPUT=$(abspath $(TOP_VARIANTS))/eco/6_0_eco.odb
 
 # The ECO reruns when its scripts, constraints or settings change in

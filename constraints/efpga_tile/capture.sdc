@@ -3,8 +3,7 @@ set constraints [file dirname [info script]]
 # MODE
 # Scan capture selects the scan clocks at the phase muxes.
 set_case_analysis 1 [get_ports test_mode]
-# Each flop takes its functional data for the one capture pulse of its phase.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en stays free, so that its path to every scan enable is timed here. Each flop takes its functional data for the one capture pulse of its phase once scan_en is low.
 
 # The top holds route_en low whenever test_mode is 1, so every cut output is 0 in this mode and no segment is live.
 set_case_analysis 0 [get_ports route_en]
@@ -14,6 +13,7 @@ set_case_analysis 0 [get_ports fab_clk]
 
 source $constraints/scan_clk.sdc
 source $constraints/ports.sdc
+source $constraints/scan_en.sdc
 source $constraints/cuts.sdc
 
 # OCV

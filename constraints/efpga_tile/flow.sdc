@@ -18,12 +18,12 @@ set_clock_uncertainty -setup 33.33 [get_clocks scan_clk_*]
 source $constraints/ports.sdc
 
 # TEST CONTROL
-# The scan modes hold test_mode and scan_en by case analysis, and the test
-# controller changes them only while the scan clocks are stopped. Left free
-# here, scan_en reaches 5,269 scan enables through a buffer chain of about
-# 1.2 ns, which repair would chase with nothing to gain. Setup from both is
-# false in the flow alone, and hold stays timed.
-set_false_path -setup -from [get_ports {test_mode scan_en}]
+# The scan modes hold test_mode by case analysis, and the test controller
+# changes it only while the scan clocks are stopped. Left free here, it
+# reaches the phase muxes of every flop, which repair would chase with nothing
+# to gain. Setup from it is false in the flow alone, and hold stays timed.
+set_false_path -setup -from [get_ports test_mode]
+source $constraints/scan_en.sdc
 
 source $constraints/cuts.sdc
 source $constraints/segments.sdc

@@ -42,15 +42,25 @@ if {[llength [get_clocks -quiet scan_clk_0]]} {
 }
 
 # TEST CONTROL
-# The scan modes hold test_mode and scan_en by case analysis. Where fab_clk
-# runs as well, in the flow's own SDC, a 2.5 ns budget against phase 0 would
-# reach the phase 1 to 3 flops inside one phase step and send repair after a
-# path that never toggles in use, so they are timed as in the functional
-# modes there.
+# The scan modes hold test_mode by case analysis. Where fab_clk runs as well,
+# in the flow's own SDC, a 2.5 ns budget against phase 0 would reach the
+# phase 1 to 3 flops inside one phase step and send repair after a path that
+# never toggles in use, so it is timed as in the functional modes there.
 if {[llength [get_clocks -quiet fab_clk]]} {
-  set_input_delay {*}$port_edge -max 600 [get_ports {test_mode scan_en}]
-  set_input_delay {*}$port_edge -min 0 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$port_edge -max 600 [get_ports test_mode]
+  set_input_delay {*}$port_edge -min 0 [get_ports test_mode]
 } else {
-  set_input_delay {*}[at_mean_arrival scan_clk_0] -max 2500 [get_ports {test_mode scan_en}]
-  set_input_delay {*}[at_mean_arrival scan_clk_0] -min 0 [get_ports {test_mode scan_en}]
+  set_input_delay {*}[at_mean_arrival scan_clk_0] -max 2500 [get_ports test_mode]
+  set_input_delay {*}[at_mean_arrival scan_clk_0] -min 0 [get_ports test_mode]
+}
+
+# SCAN ENABLE
+# scan_en has the scan port budget against phase 0 wherever the scan clocks
+# are defined, and only there, because it changes while fab_clk is stopped.
+if {[llength [get_clocks -quiet scan_clk_0]]} {
+  set_input_delay {*}[at_mean_arrival scan_clk_0] -max 2500 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival scan_clk_0] -min 0 [get_ports scan_en]
+} else {
+  set_input_delay {*}$port_edge -max 600 [get_ports scan_en]
+  set_input_delay {*}$port_edge -min 0 [get_ports scan_en]
 }

@@ -27,8 +27,9 @@ set_output_delay {*}$soc_edge -max 600 -add_delay [get_ports scan_out*]
 set_output_delay {*}$soc_edge -min 0 -add_delay [get_ports scan_out*]
 
 # TEST CONTROL IN THE FLOW
-# Every sign-off mode holds test_mode and scan_en by case analysis, so their own paths are timed in none. Left free here, scan_en's 4,000 loads across the die send timing repair after a path that never toggles in use, so the flow leaves them out. Shift and capture paths through the scan flops stay timed.
-set_false_path -from [get_ports {test_mode scan_en}]
+# Every sign-off mode holds test_mode by case analysis, so its own paths are timed in none. Left free here, its loads across the die send timing repair after a path that never toggles in use, so the flow leaves them out. scan_en keeps its scan budget, as in capture.
+set_false_path -from [get_ports test_mode]
+source $constraints/scan_en.sdc
 
 source $constraints/crossings.sdc
 source $constraints/spine.sdc
