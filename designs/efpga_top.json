@@ -93,7 +93,8 @@
       "+test=ring",
       "+test=shift",
       "+test=capture",
-      "+test=enable_after_frame"
+      "+test=enable_after_frame",
+      "+test=reset_clocks"
     ]
   },
   "spec": "doc/spec.rst",

@@ -48,8 +48,11 @@ Bring-up
 1. Assert ``fab_rst_n`` and ``ring_rst_n`` together with both clocks running
    for at least three cycles of the slower clock. This is the power-on reset,
    which clears the configuration-valid state.
-2. Release both resets. Wait three ``ring_clk`` cycles before the first
-   packet.
+2. Release both resets. Wait three ``fab_clk`` cycles and then three
+   ``ring_clk`` cycles before the first packet, which is 15.3 ns at the
+   rated clocks and about 460 ns with ``fab_clk`` at 6.7 MHz. The Resets
+   section of the interface description gives the edges behind this wait.
+   A packet sent sooner is refused, and the ring master sends it again.
 3. Send a load-start with the tiles to load in the mask, the frames, and
    then the enable. Several tiles with the same configuration load together.
    The top's own configuration is a separate load with mask bit 8.

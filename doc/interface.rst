@@ -189,14 +189,35 @@ both resets asserted  power-on: valid and aborted clear, everything else as for 
 ``ring_rst_n`` alone  the node drops the packet in flight and forwards nothing until the next header, FIFO emptied, a load in progress ends; ``route_en`` and user flops keep running; configuration bits and valid kept
 ====================  ==================================================================================================================================================================================================
 
-After either reset input rises, a header sampled at the first or second
-rising ``ring_clk`` edge is refused, or dropped if the ring domain was in
-reset. From the third edge on, packets are handled normally. After a reset
-pulse shorter than a ``ring_clk`` period, each side of the FIFO waits until
-it sees the other side's pointer at zero, so commands can be refused for a
-few more cycles. A command that was acknowledged before a ``fab_rst_n``
-arrived in the middle of its payload is not executed. A read in flight is
-still answered.
+Edges below are rising edges counted from the release, the moment the
+later reset input rises. The ``fab_clk`` side (the frame engine and the
+FIFO's read side) leaves reset at the third ``fab_clk`` edge, and the node
+learns of it through a two-flop synchronizer on ``ring_clk``. A header
+sampled at the first or second ``ring_clk`` edge is refused, or dropped if
+the ring domain was in reset. From the third edge on, packets are handled
+normally if the ``fab_clk`` side left reset before the first ``ring_clk``
+edge. More edges are needed in the cases below, and a header is then
+refused until the third ``ring_clk`` edge after the ``fab_clk`` side leaves
+reset.
+
+* The third ``fab_clk`` edge comes after the first ``ring_clk`` edge. At
+  the rated clocks it comes within 3.33 ns, before the second ``ring_clk``
+  edge, so packets are handled normally from the third or the fourth
+  ``ring_clk`` edge. With ``fab_clk`` at 6.7 MHz it comes up to 450 ns
+  after the release.
+* ``fab_clk`` is stopped. Its edges count from its restart, so packets are
+  refused until it runs.
+* The reset pulse is shorter than a ``ring_clk`` period. The FIFO's write
+  pointer can then return to zero as late as the first ``ring_clk`` edge
+  after the reset input fell, and the ``fab_clk`` side leaves reset no
+  sooner than the third ``fab_clk`` edge after that ``ring_clk`` edge. At
+  the rated clocks packets are then handled normally from the fourth
+  ``ring_clk`` edge at the latest.
+
+A synchronizer whose input changes close to an edge of its clock can take
+one edge more, so each of these counts can grow by one edge of each clock.
+A command that was acknowledged before a ``fab_rst_n`` arrived in the middle
+of its payload is not executed. A read in flight is still answered.
 
 Bitstream
 =========

@@ -31,7 +31,20 @@ between an element output and D on every capture segment that missed
 setup; and the frame engine holds an enable that follows the last frame by
 less than three ``fab_clk`` cycles until the lanes have taken that frame
 (commit ac5b96d), because the bench's configuration monitor found
-``route_en`` rising before the lanes' last shift.
+``route_en`` rising before the lanes' last shift. A fourth change is in the
+reset crossing of the command FIFO: the ring node and the FIFO's write side
+take commands only once the release of the ``fab_clk`` side has crossed to
+``ring_clk``, and the read side leaves reset only after it has seen the
+write pointer at zero. The reason is a failing case of a reset with a slow
+or stopped ``fab_clk``: with ``fab_clk`` stopped through a ``ring_rst_n``
+pulse, or at 6.7 MHz through a ``fab_rst_n`` pulse, a command was
+acknowledged and written before the read side had taken or left the reset,
+and the FIFO then stopped taking commands until the next reset. A fifth
+change wires the turns of the switch blocks (codes 1 and 2) to Wilton's
+pattern, as given under Switch block. The reason is a failing case against
+the requirements' Wilton switch blocks: the earlier wiring used one rule for
+every outgoing side, so five of the eight turn directions took another
+incoming track than Wilton's pattern gives.
 
 Levels
 ======
@@ -145,16 +158,20 @@ Switch block
 
 Channels carry W = 16 unidirectional single-length tracks in each direction.
 Each cluster's Wilton switch block drives 16 outgoing tracks on each side.
-Outgoing track ``t`` of side ``o`` has a 2-bit select:
+Outgoing track ``t`` of side ``o`` has a 2-bit select. Code 0 takes incoming
+track ``t`` of the opposite side, ``(o + 2) mod 4``, and code 3 takes cluster
+output ``t mod 8``. Codes 1 and 2 are turns from sides ``(o + 1) mod 4`` and
+``(o + 3) mod 4``. Their incoming tracks follow Wilton's pattern and depend
+on the outgoing side (track numbers are mod 16):
 
-====  ===================================================
-code  source
-====  ===================================================
-0     incoming side ``(o + 2) mod 4``, track ``t`` (straight)
-1     incoming side ``(o + 1) mod 4``, track ``(t + 1) mod 16``
-2     incoming side ``(o + 3) mod 4``, track ``(16 - t) mod 16``
-3     cluster output ``t mod 8``
-====  ===================================================
+=============  ===================  ===================
+outgoing side  code 1               code 2
+=============  ===================  ===================
+N              E, track ``t + 1``   W, track ``16 - t``
+E              S, track ``14 - t``  N, track ``t - 1``
+S              W, track ``t + 1``   E, track ``14 - t``
+W              N, track ``16 - t``  S, track ``t - 1``
+=============  ===================  ===================
 
 The last gate of each of the 64 muxes is its cut cell. Each incoming track
 reaches exactly one outgoing track on each of the other three sides.

@@ -1,7 +1,7 @@
 BENCH_DIR    := build/bench
 BENCH_JOBS   ?= 3
 BENCH_PERIOD ?= 1.111
-BENCH_RUNS   := passthrough virus shift reset_fab reset_ring ring functions sweep sweep_second enable_after_frame capture
+BENCH_RUNS   := passthrough virus shift reset_fab reset_ring ring functions sweep sweep_second enable_after_frame capture reset_clocks wilton
 
 BENCH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/efpga_top.json'))['files']))")
 BENCH_FILES  := tb/models/asap7_cells.v $(BENCH_RTL) tb/efpga_tb.sv
@@ -16,8 +16,9 @@ vectors-check:
 	python3 model/make_vectors.py --check --out tb/vectors
 
 # C++ at -O1, as the sign-off build does. This build alone adds the bench's
-# configuration monitor, which reads the lanes inside the design.
-BENCH_DEFINES ?= +define+CONFIGURATION_MONITOR
+# configuration monitor, which reads the lanes inside the design, and the
+# switch-block probe of the wilton run, which forces tracks inside it.
+BENCH_DEFINES ?= +define+CONFIGURATION_MONITOR +define+SWITCH_BLOCK_PROBE
 BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps --top-module efpga_tb $(BENCH_DEFINES) \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
   --x-initial unique --x-assign unique --threads 1 --build-jobs $(BENCH_JOBS) \

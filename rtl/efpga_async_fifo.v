@@ -10,6 +10,7 @@ module efpga_async_fifo #(
 
   input              read_clk,
   input              read_reset_n,
+  output             read_ready,           // read side out of reset, write pointer seen at zero
   output             read_valid,
   output [WIDTH-1:0] read_data
 );
@@ -45,8 +46,6 @@ module efpga_async_fifo #(
   endgenerate
 
   // WRITE SIDE
-  reg write_flush_q;
-
   efpga_sync #(
     .WIDTH (3)
   ) u_read_pointer_sync (
@@ -65,22 +64,11 @@ module efpga_async_fifo #(
     end
   end
 
-  // After a reset the copy of the other pointer can be stale for a few cycles, and a reset
-  // moves a Gray pointer by more than one bit. Each side waits to see the other pointer at
-  // zero before it trusts the comparison, and the full flag ends that wait in the same cycle.
-  always @(posedge write_clk) begin
-    if (!write_reset_n)
-      write_flush_q <= 1'b1;
-    else if (read_gray_sync == 3'd0)
-      write_flush_q <= 1'b0;
-  end
-
-  assign write_full = (write_flush_q && read_gray_sync != 3'd0)
-                      || write_gray_q == {~read_gray_sync[2:1], read_gray_sync[0]};
+  // write_reset_n is read_ready synchronized to write_clk. The read pointer reached zero at
+  // least a read_clk cycle before read_ready rose, so its copy here is current by then.
+  assign write_full = write_gray_q == {~read_gray_sync[2:1], read_gray_sync[0]};
 
   // READ SIDE
-  reg read_flush_q;
-
   efpga_sync #(
     .WIDTH (3)
   ) u_write_pointer_sync (
@@ -99,14 +87,21 @@ module efpga_async_fifo #(
     end
   end
 
-  always @(posedge read_clk) begin
-    if (!read_reset_n)
-      read_flush_q <= 1'b1;
-    else if (write_gray_sync == 3'd0)
-      read_flush_q <= 1'b0;
-  end
+  // The read side stays in reset until it sees the write pointer at zero, because a reset can
+  // leave a stale pointer in the synchronizer and moves a Gray pointer by more than one bit.
+  // read_reset_n comes from a two-flop reset synchronizer, so the first sample checked here
+  // was taken after the reset input rose. No write can race that zero, because the write
+  // side is held in reset until read_ready has crossed to write_clk.
+  efpga_reset_sync #(
+    .STAGES (1)
+  ) u_read_reset_sync (
+    .clk         (read_clk),
+    .reset_in_n  (read_reset_n),
+    .release_in  (read_ready || write_gray_sync == 3'd0),
+    .reset_out_n (read_ready)
+  );
 
-  assign read_valid = !read_flush_q && read_gray_q != write_gray_sync;
+  assign read_valid = read_ready && read_gray_q != write_gray_sync;
   assign read_data = entry[read_binary_q[1:0]];
 
 endmodule

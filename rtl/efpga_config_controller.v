@@ -23,49 +23,54 @@ module efpga_config_controller (
 );
 
   // FABRIC RESETS
-  wire fab_ring_reset_n;
+  wire fab_command_sync_n;
   wire power_on_reset_n;
   wire command_reset_n;
 
   efpga_reset_sync u_fab_reset_sync (
     .clk         (fab_clk),
     .reset_in_n  (fab_rst_n),
+    .release_in  (1'b1),
     .reset_out_n (fab_reset_n)
   );
 
-  efpga_reset_sync u_fab_ring_reset_sync (
+  // Either reset input resets the commands. The FIFO's read side then releases them
+  // (command_reset_n) once it has seen the write pointer at zero.
+  efpga_reset_sync u_command_reset_sync (
     .clk         (fab_clk),
-    .reset_in_n  (ring_rst_n),
-    .reset_out_n (fab_ring_reset_n)
+    .reset_in_n  (fab_rst_n & ring_rst_n),
+    .release_in  (1'b1),
+    .reset_out_n (fab_command_sync_n)
   );
 
   // Power-on is both reset inputs low together.
   efpga_reset_sync u_power_on_reset_sync (
     .clk         (fab_clk),
     .reset_in_n  (fab_rst_n | ring_rst_n),
+    .release_in  (1'b1),
     .reset_out_n (power_on_reset_n)
   );
 
-  assign command_reset_n = fab_reset_n & fab_ring_reset_n;
-
   // RING RESETS
   wire ring_reset_n;
-  wire ring_fab_reset_n;
   wire ring_command_reset_n;
 
   efpga_reset_sync u_ring_reset_sync (
     .clk         (ring_clk),
     .reset_in_n  (ring_rst_n),
+    .release_in  (1'b1),
     .reset_out_n (ring_reset_n)
   );
 
-  efpga_reset_sync u_ring_fab_reset_sync (
+  // The ring side takes commands only once the fab_clk side has left the same reset. Either
+  // reset input clears this synchronizer at once, so a release seen here cannot be one from
+  // before the reset, even with fab_clk stopped.
+  efpga_reset_sync u_ring_command_reset_sync (
     .clk         (ring_clk),
-    .reset_in_n  (fab_rst_n),
-    .reset_out_n (ring_fab_reset_n)
+    .reset_in_n  (fab_rst_n & ring_rst_n),
+    .release_in  (command_reset_n),
+    .reset_out_n (ring_command_reset_n)
   );
-
-  assign ring_command_reset_n = ring_reset_n & ring_fab_reset_n;
 
   // STATUS CROSSING
   wire [4:0]  status;
@@ -96,7 +101,7 @@ module efpga_config_controller (
   efpga_ring_node u_ring_node (
     .clk            (ring_clk),
     .reset_n        (ring_reset_n),
-    .fabric_reset_n (ring_fab_reset_n),
+    .fabric_reset_n (ring_command_reset_n),
     .fifo_full      (fifo_full),
     .status         (ring_status),
     .flags          (ring_flags),
@@ -123,7 +128,8 @@ module efpga_config_controller (
     .write_data    (command_data),
     .write_full    (fifo_full),
     .read_clk      (fab_clk),
-    .read_reset_n  (command_reset_n),
+    .read_reset_n  (fab_command_sync_n),
+    .read_ready    (command_reset_n),
     .read_valid    (fifo_valid),
     .read_data     (fifo_data)
   );

@@ -92,7 +92,7 @@ module efpga_top (
   efpga_config_lanes #(
     .BITS         (3264),
     .PHASE0_FLOPS (322),            // I/O band
-    .PHASE3_FLOPS (437),            // controller and ring, reset synchronizers left out
+    .PHASE3_FLOPS (435),            // controller and ring, reset synchronizers left out
     .PHASE_ENABLE (4'b1001),
     .SHIFT_PER_GROUP (1)            // the lanes span the die
   ) u_config_lanes (

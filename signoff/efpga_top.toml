@@ -68,6 +68,11 @@ from = ["u_config_controller.u_command_fifo.read_gray_q", "u_config_controller.u
 reason = "the command FIFO's Gray read and write pointers and the frame engine's status and checker flags each enter a two-flop synchronizer in the other clock's domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_config_controller.u_command_fifo.u_read_reset_sync.stage_q"]
+reason = "the release of the command FIFO's read side enters a two-flop reset synchronizer on ring_clk, which either reset input clears at once, and the ring node and the FIFO's write side take commands only once it is through"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config_controller.u_command_fifo.g_entry[*].data_q"]
 reason = "FIFO words are held while the synchronized write pointer shows them, and the frame engine reads a word only then"

@@ -458,6 +458,101 @@ module efpga_tb;
     sent_last = {valid, start, data};
   endtask
 
+  // RESET WINDOW
+  // A packet must be refused while either domain is in reset, and may be refused only then. The
+  // fab_clk side leaves reset at the third fab_clk edge after the later reset input rises, and
+  // the node learns of it through a synchronizer on ring_clk, so a header is refused until the
+  // third ring_clk edge after that. A header at the first or second ring_clk edge after the
+  // release is refused as well. A synchronizer can take one edge more, so refusals are allowed
+  // up to the fourth fab_clk edge and the third ring_clk edge after it. A stopped fab_clk counts
+  // no edges.
+  localparam int FAB_EXIT_EDGES = 3;
+  localparam int REFUSAL_FAB_EDGES = 4;
+  localparam int REFUSAL_RING_EDGES = 3;
+
+  int  fab_edges_released = 0;       // fab_clk edges since both reset inputs were last high
+  int  ring_edges_released = 0;      // ring_clk edges since then
+  int  ring_edges_fab_out = 0;       // ring_clk edges since the last fab_clk edge of the window
+  bit  header_in_reset = 0;          // the last header was sampled while a domain was in reset
+  bit  header_may_refuse = 0;        // the last header was sampled inside the refusal window
+  int  header_fab_edges = 0;         // edges since the release when the last header was sampled
+  int  header_ring_edges = 0;
+
+  always @(posedge fab_clk or negedge fab_rst_n or negedge ring_rst_n) begin
+    if (!fab_rst_n || !ring_rst_n) fab_edges_released = 0;
+    else fab_edges_released++;
+  end
+
+  always @(posedge ring_clk or negedge fab_rst_n or negedge ring_rst_n) begin
+    if (!fab_rst_n || !ring_rst_n) begin
+      ring_edges_released = 0;
+      ring_edges_fab_out = 0;
+    end else if (ring_clk) begin
+      ring_edges_released++;
+      if (fab_edges_released >= REFUSAL_FAB_EDGES) ring_edges_fab_out++;
+    end
+    if (ring_clk && ring_in_valid && ring_in_start) begin
+      header_fab_edges = fab_edges_released;
+      header_ring_edges = ring_edges_released;
+      header_in_reset = !fab_rst_n || !ring_rst_n || fab_edges_released < FAB_EXIT_EDGES
+                        || ring_edges_released <= 2;
+      header_may_refuse = header_in_reset || fab_edges_released < REFUSAL_FAB_EDGES
+                          || ring_edges_released <= REFUSAL_RING_EDGES
+                          || ring_edges_fab_out <= REFUSAL_RING_EDGES;
+    end
+  end
+
+  // One try of a host, judged by the window. A refusal is also allowed where the caller says that
+  // the FIFO may be full.
+  task automatic host_try(input logic [7:0] head, input logic [31:0] payload, input bit full_allowed,
+                          output bit refused_wrongly);
+    send_packet(head, payload);
+    refused_wrongly = !last_ack && !header_may_refuse && !full_allowed;
+    if (last_ack && header_in_reset)
+      error($sformatf("packet %h %h acknowledged while a domain was in reset (header at %0d fab_clk and %0d ring_clk edges after the release)",
+                      head, payload, header_fab_edges, header_ring_edges));
+  endtask
+
+  // A host sends a packet again until it is acknowledged.
+  task automatic host_send(input logic [7:0] head, input logic [31:0] payload, input bit full_allowed,
+                           output bit acked);
+    bit refused_wrongly;
+    int wrong = 0;
+    int tries = 0;
+    acked = 0;
+    while (tries < RING_RETRIES && !acked) begin
+      host_try(head, payload, full_allowed, refused_wrongly);
+      acked = last_ack;
+      if (refused_wrongly) wrong++;
+      tries++;
+    end
+    if (acked && tries > 1 && !full_allowed)
+      $display("- packet %h %h acknowledged at try %0d, header at %0d fab_clk and %0d ring_clk edges after the release",
+               head, payload, tries, header_fab_edges, header_ring_edges);
+    if (wrong != 0) error($sformatf("packet %h %h refused %0d times with both domains out of reset", head, payload, wrong));
+    if (!acked) error($sformatf("packet %h %h never acknowledged", head, payload));
+  endtask
+
+  task automatic expect_done(input bit level, input int limit, input string when);
+    int waited = 0;
+    while (soc_cfg_done !== level && waited < limit) begin
+      @(negedge fab_clk);
+      waited++;
+    end
+    if (soc_cfg_done !== level) error($sformatf("%s: soc_cfg_done not %b within %0d fab_clk cycles", when, level, limit));
+  endtask
+
+  // Four commands back to back fill an empty FIFO, and each must be acknowledged at its first try.
+  task automatic fifo_still_taking(input string when);
+    bit refused_wrongly;
+    int refused = 0;
+    for (int index = 0; index < 4; index++) begin
+      host_try(header(OP_ENABLE), 32'h0, 0, refused_wrongly);
+      if (!last_ack) refused++;
+    end
+    if (refused != 0) error($sformatf("%s: %0d of four enables refused by an empty FIFO", when, refused));
+  endtask
+
   // RUNS
   task automatic run_traffic(input string name, input int last = -1);
     read_vectors(name);
@@ -851,6 +946,245 @@ module efpga_tb;
     expect_status(status_bits(1, 0, 0, 1, 0), "after the capture");
   endtask
 
+  // A ring reset alone while fab_clk is stopped, after a short fab reset has left both FIFO
+  // pointers at zero. The enable sent three ring_clk cycles after it must wait for fab_clk.
+  task automatic reset_with_fab_clk_stopped();
+    bit acked;
+    bit refused_wrongly;
+    read_vectors("passthrough");
+    load(0, packets);
+    enable_and_wait();
+    expect_status(status_bits(1, 0, 0, 1, 0), "loaded at 900 MHz");
+    wait_traffic(20);
+
+    // fab reset of 12 ns
+    ring_idle(1);
+    #1 fab_rst_n = 0;
+    #12 fab_rst_n = 1;
+    expect_done(0, 4, "after a 12 ns fab reset");
+    fab_cycles(8);
+    expect_status(status_bits(1, 0, 0, 0, 0), "after a 12 ns fab reset");
+
+    // ring reset of three ring_clk cycles with fab_clk stopped
+    @(negedge fab_clk) fab_running = 0;
+    ring_idle(2);
+    pulse_reset(1, 3, 0, 0, 8'h00);
+    ring_idle(2);
+    host_try(header(OP_ENABLE), 32'h0, 0, refused_wrongly);
+    acked = last_ack;
+    ring_idle(1);
+    fab_running = 1;
+    if (!acked) host_send(header(OP_ENABLE), 32'h0, 0, acked);
+    expect_done(1, 40, "after an enable that follows a ring reset with fab_clk stopped");
+
+    // load-start and enable
+    host_send(header(OP_LOAD_START), 32'h1FF, 0, acked);
+    fab_cycles(4);
+    expect_status(status_bits(0, 1, 0, 0, 0), "after the load-start that follows the ring reset");
+    expect_done(0, 4, "after the load-start that follows the ring reset");
+    host_send(header(OP_ENABLE), 32'h0, 0, acked);
+    expect_done(1, 40, "after the enable that ends that load");
+    expect_status(status_bits(1, 0, 0, 1, 0), "after the enable that ends that load");
+    if (soc_cfg_done) wait_traffic(30);
+    fifo_still_taking("fab_clk stopped through a ring reset");
+    fab_cycles(8);
+    expect_status(status_bits(1, 0, 0, 1, 0), "after four enables while enabled");
+  endtask
+
+  // fab_rst_n alone with fab_clk at 150 ns, then the bring-up of the integration notes at that
+  // rate. Resets are released just after a fab_clk edge, which keeps the fab_clk side in reset
+  // for as long as it can be.
+  task automatic reset_with_slow_fab_clk();
+    bit acked;
+    power_on();
+    host_send(header(OP_LOAD_START), 32'h1FF, 0, acked);
+    host_send(header(OP_ENABLE), 32'h0, 0, acked);
+    expect_done(1, 40, "after a power-on and a load with no frames");
+
+    fab_period = 150.0;
+    fab_cycles(3);
+    expect_status(status_bits(1, 0, 0, 1, 0), "with fab_clk at 150 ns");
+
+    // fab reset alone for three fab_clk periods
+    @(posedge fab_clk);
+    #1 fab_rst_n = 0;
+    repeat (3) @(posedge fab_clk);
+    #1 fab_rst_n = 1;
+    host_send(header(OP_ENABLE), 32'h0, 0, acked);
+    expect_done(1, 12, "after an enable that follows a fab reset at 150 ns");
+    fab_cycles(4);
+    expect_status(status_bits(1, 0, 0, 1, 0), "after an enable that follows a fab reset at 150 ns");
+    fifo_still_taking("fab reset at 150 ns");
+
+    // bring-up with the top's own load, since the tiles keep their configuration
+    fab_cycles(8);
+    @(posedge fab_clk);
+    #1;
+    fab_rst_n = 0;
+    ring_rst_n = 0;
+    ring_quiet = 1;
+    repeat (4) @(posedge fab_clk);
+    #1;
+    fab_rst_n = 1;
+    ring_rst_n = 1;
+    ring_idle(3);
+    host_send(load_stream[0][39:32], load_stream[0][31:0], 0, acked);
+    fab_cycles(10);
+    expect_status(status_bits(0, 1, 0, 0, 0), "ten fab_clk cycles after the bring-up's load-start");
+    for (int index = 1; index < load_start_index(1) && acked; index++)
+      host_send(load_stream[index][39:32], load_stream[index][31:0], 1, acked);
+    host_send(header(OP_ENABLE), 32'h0, 1, acked);
+    expect_done(1, 16, "after the bring-up's enable at 150 ns");
+    fab_cycles(4);
+    expect_status(status_bits(1, 0, 0, 1, 0), "after the bring-up at 150 ns");
+    if (soc_cfg_done) wait_traffic(16);
+    fifo_still_taking("bring-up at 150 ns");
+    fab_cycles(6);
+    expect_status(status_bits(1, 0, 0, 1, 0), "after four enables at 150 ns");
+  endtask
+
+  task automatic run_reset_clocks();
+    reset_with_fab_clk_stopped();
+    reset_with_slow_fab_clk();
+  endtask
+
+`ifdef SWITCH_BLOCK_PROBE
+  // SWITCH BLOCK PROBE
+  // Two switch blocks of tile 0 with real neighbours on every side, loaded through the ring with
+  // code 1 on every outgoing track of one and code 2 on every track of the other. Their incoming
+  // tracks are then forced one at a time, which the sign-off bench may not do, so only the
+  // project's own build defines SWITCH_BLOCK_PROBE.
+  localparam int PROBE_TILE_BITS = 5012;
+  localparam int PROBE_LANE_LENGTH = 157;
+  localparam int PROBE_TOP_LANE_LENGTH = 102;
+  localparam int CLUSTER_BITS = 407;
+  localparam int ROW_BLOCK_BITS = 1253;
+  localparam int SWITCH_SELECT_OFFSET = 279;
+
+  logic [63:0] probe_drive = '0;
+
+  function automatic int cluster_base(input int row, input int column);
+    if (row % 2 == 0) return ROW_BLOCK_BITS * row + 32 + CLUSTER_BITS * column;
+    return ROW_BLOCK_BITS * row + CLUSTER_BITS * (2 - column);
+  endfunction
+
+  // Wilton's pattern at W = 16, as incoming side * 16 + track
+  function automatic int wilton_source(input int side, input int code, input int track);
+    case (side)
+      0: return code == 1 ? 16 * 1 + (track + 1) % 16 : 16 * 3 + (16 - track) % 16;
+      1: return code == 1 ? 16 * 2 + (30 - track) % 16 : 16 * 0 + (track + 15) % 16;
+      2: return code == 1 ? 16 * 3 + (track + 1) % 16 : 16 * 1 + (30 - track) % 16;
+      default: return code == 1 ? 16 * 0 + (16 - track) % 16 : 16 * 2 + (track + 15) % 16;
+    endcase
+  endfunction
+
+  function automatic string side_name(input int side);
+    case (side)
+      0: return "N";
+      1: return "E";
+      2: return "S";
+      default: return "W";
+    endcase
+  endfunction
+
+  function automatic string track_name(input int index);
+    if (index < 0) return "none";
+    return $sformatf("%s track %0d", side_name(index / 16), index % 16);
+  endfunction
+
+  task automatic probe_tracks(input int block, output logic [63:0] seen_in, output logic [63:0] seen_out);
+    #0.1;
+    if (block == 0) begin
+      seen_in = dut.u_tile_0.g_row[1].g_col[1].u_cluster.u_switch_block.track_in;
+      seen_out = dut.u_tile_0.g_row[1].g_col[1].u_cluster.u_switch_block.track_out;
+    end else begin
+      seen_in = dut.u_tile_0.g_row[2].g_col[1].u_cluster.u_switch_block.track_in;
+      seen_out = dut.u_tile_0.g_row[2].g_col[1].u_cluster.u_switch_block.track_out;
+    end
+  endtask
+
+  // A one among zeros, then a zero among ones, on each incoming track in turn. Every outgoing track
+  // must follow exactly the incoming track that the pattern gives it.
+  task automatic probe_switch_block(input int block, input int row, input int code);
+    logic [63:0] seen_in, seen_out, expected_out;
+    int followers [64];
+    int wrong [4];
+    int first_wrong [4];
+    for (int side = 0; side < 4; side++) begin
+      wrong[side] = 0;
+      first_wrong[side] = -1;
+    end
+    for (int out = 0; out < 64; out++) followers[out] = -1;
+    if (block == 0) force dut.u_tile_0.g_row[1].g_col[1].u_cluster.u_switch_block.track_in = probe_drive;
+    else force dut.u_tile_0.g_row[2].g_col[1].u_cluster.u_switch_block.track_in = probe_drive;
+
+    for (int level = 1; level >= 0; level--)
+      for (int driven = 0; driven < 64; driven++) begin
+        probe_drive = level ? 64'd1 << driven : ~(64'd1 << driven);
+        fab_cycles(1);
+        probe_tracks(block, seen_in, seen_out);
+        if (seen_in !== probe_drive) error($sformatf("force on switch block (%0d, 1) did not reach its incoming tracks", row));
+        for (int out = 0; out < 64; out++) begin
+          expected_out[out] = probe_drive[wilton_source(out / 16, code, out % 16)];
+          if (level && seen_out[out] === 1'b1) followers[out] = driven;
+        end
+        if (seen_out !== expected_out)
+          for (int out = 0; out < 64; out++)
+            if (seen_out[out] !== expected_out[out]) begin
+              wrong[out / 16]++;
+              if (first_wrong[out / 16] < 0) first_wrong[out / 16] = out;
+            end
+      end
+
+    if (block == 0) release dut.u_tile_0.g_row[1].g_col[1].u_cluster.u_switch_block.track_in;
+    else release dut.u_tile_0.g_row[2].g_col[1].u_cluster.u_switch_block.track_in;
+
+    for (int side = 0; side < 4; side++) begin
+      $display("- switch block (%0d, 1), outgoing side %s, code %0d: %0d of 128 samples wrong", row,
+               side_name(side), code, wrong[side]);
+      if (wrong[side] != 0)
+        error($sformatf("switch block (%0d, 1) code %0d: outgoing %s takes incoming %s, Wilton's pattern gives %s",
+                        row, code, track_name(first_wrong[side]), track_name(followers[first_wrong[side]]),
+                        track_name(wilton_source(side, code, first_wrong[side] % 16))));
+    end
+  endtask
+
+  task automatic run_wilton();
+    logic [PROBE_TILE_BITS-1:0] tile_bits;
+    logic [31:0] frame;
+    int index = 0;
+    int bit_index;
+
+    // code 1 in cluster (1, 1), code 2 in cluster (2, 1), code 0 elsewhere
+    tile_bits = '0;
+    for (int out = 0; out < 64; out++) begin
+      tile_bits[cluster_base(1, 1) + SWITCH_SELECT_OFFSET + 2 * out +: 2] = 2'd1;
+      tile_bits[cluster_base(2, 1) + SWITCH_SELECT_OFFSET + 2 * out +: 2] = 2'd2;
+    end
+
+    // the top's lanes cleared, then every tile
+    load_stream[index++] = {header(OP_LOAD_START), 32'h100};
+    repeat (PROBE_TOP_LANE_LENGTH) load_stream[index++] = {header(OP_FRAME), 32'h0};
+    load_stream[index++] = {header(OP_LOAD_START), 32'h0FF};
+    for (int number = 0; number < PROBE_LANE_LENGTH; number++) begin
+      for (int lane = 0; lane < 32; lane++) begin
+        bit_index = lane * PROBE_LANE_LENGTH + PROBE_LANE_LENGTH - 1 - number;
+        frame[lane] = bit_index < PROBE_TILE_BITS ? tile_bits[bit_index] : 1'b0;
+      end
+      load_stream[index++] = {header(OP_FRAME), frame};
+    end
+    load_stream[index++] = {header(OP_ENABLE), 32'h0};
+    packets = index;
+    load(0, packets);
+    wait_done(1, 400);
+    if (dut.u_tile_0.config_bits !== tile_bits) error("tile 0 holds other configuration bits than the frames carried");
+
+    probe_switch_block(0, 1, 1);
+    probe_switch_block(1, 2, 2);
+    fab_cycles(4);
+  endtask
+`endif
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "passthrough";
@@ -867,6 +1201,12 @@ module efpga_tb;
       "sweep_second": run_sweep_second();
       "enable_after_frame": run_enable_after_frame();
       "capture":     run_capture();
+      "reset_clocks": run_reset_clocks();
+`ifdef SWITCH_BLOCK_PROBE
+      "wilton":      run_wilton();
+`else
+      "wilton":      error("run wilton forces a switch block inside the design, which needs SWITCH_BLOCK_PROBE");
+`endif
       default:       error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
