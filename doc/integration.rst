@@ -95,3 +95,11 @@ There are 16 chains from ``scan_in[c]`` to ``scan_out[c]``. Shift with
 ``scan_en`` low and one pulse on each phase in order. ASAP7's scan flop has
 only an inverted output, so data is inverted at every flop along a chain. The
 shift simulation gives the expected polarity at each output.
+
+``scan_en`` may change only while the scan clocks are stopped for one scan
+period. It changes within 2.5 ns after the time at which phase 0 would rise
+in that period, and the pulses resume with phase 0 one period later. Sign-off
+times ``scan_en`` in the capture mode on exactly this rule. Measured from a
+change at the port, phase ``k`` must not rise again for 2.5 + 1.25 ``k`` ns.
+Phases 1 to 3 must have last risen at least 5 - 1.25 ``k`` ns before the
+change, and phase 0 no later than the change.

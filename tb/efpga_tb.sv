@@ -124,6 +124,7 @@ module efpga_tb;
 `ifdef CONFIGURATION_MONITOR
     configuration_summary();
 `endif
+    scan_en_summary();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
@@ -134,6 +135,61 @@ module efpga_tb;
     error("watchdog time-out");
     finish_bench();
   end
+
+  // SCAN ENABLE MONITOR
+  // Sign-off times scan_en to phases 1 to 3 as a two-period multicycle path, which holds only if
+  // every change falls in a scan period without pulses. From each change, phase k must not rise
+  // again for 2.5 + 1.25 k ns, and phases 1 to 3 must have last risen at least 5 - 1.25 k ns
+  // before it. An edge at the instant of a change counts as its last edge, not its next.
+  realtime scan_en_changed_at = 0;
+  realtime scan_rose_at [4] = '{default: 0};
+  bit      scan_has_risen [4] = '{default: 0};
+  bit      scan_edge_due [4] = '{default: 0};   // a change waits for this phase's next edge
+  int      scan_en_changes = 0;
+  localparam real SCAN_TOLERANCE_NS = 0.0005;
+
+  function automatic real scan_quiet_after(input int phase);
+    return 2.5 + 1.25 * phase;
+  endfunction
+
+  function automatic real scan_quiet_before(input int phase);
+    return phase == 0 ? 0.0 : 5.0 - 1.25 * phase;
+  endfunction
+
+  always @(scan_en) begin
+    scan_en_changes++;
+    scan_en_changed_at = $realtime;
+    for (int phase = 0; phase < 4; phase++) begin
+      if (scan_has_risen[phase] && $realtime - scan_rose_at[phase] < scan_quiet_before(phase) - SCAN_TOLERANCE_NS)
+        error($sformatf("scan_en changed %0.3f ns after scan_clk_%0d rose, at least %0.2f ns needed",
+                        $realtime - scan_rose_at[phase], phase, scan_quiet_before(phase)));
+      scan_edge_due[phase] = 1;
+    end
+  end
+
+  task automatic scan_phase_rose(input int phase);
+    if (scan_edge_due[phase] && $realtime == scan_en_changed_at) begin
+      if (phase > 0)
+        error($sformatf("scan_clk_%0d rose as scan_en changed, at least %0.2f ns before needed",
+                        phase, scan_quiet_before(phase)));
+    end else if (scan_edge_due[phase]) begin
+      if ($realtime - scan_en_changed_at < scan_quiet_after(phase) - SCAN_TOLERANCE_NS)
+        error($sformatf("scan_clk_%0d rose %0.3f ns after scan_en changed at %0.3f ns, at least %0.2f ns needed",
+                        phase, $realtime - scan_en_changed_at, scan_en_changed_at, scan_quiet_after(phase)));
+      scan_edge_due[phase] = 0;
+    end
+    scan_rose_at[phase] = $realtime;
+    scan_has_risen[phase] = 1;
+  endtask
+
+  always @(posedge scan_clk_0) scan_phase_rose(0);
+  always @(posedge scan_clk_1) scan_phase_rose(1);
+  always @(posedge scan_clk_2) scan_phase_rose(2);
+  always @(posedge scan_clk_3) scan_phase_rose(3);
+
+  task automatic scan_en_summary();
+    $display("FIGURE scan_en_changes_checked %0d", scan_en_changes);
+  endtask
 
   // FABRIC MONITOR
   bit          judging = 0;          // set once the power-on reset has acted
@@ -861,6 +917,13 @@ module efpga_tb;
     scan_clk_3 = 0;
   endtask
 
+  // scan_cycles returns 1.25 ns after phase 0 would have risen again. scan_en changes there, and the
+  // scan clocks then stay stopped until phase 0 rises one period later.
+  task automatic change_scan_en(input bit value);
+    scan_en = value;
+    #3.75;
+  endtask
+
   task automatic run_shift();
     realtime start;
     fab_running = 0;
@@ -876,9 +939,9 @@ module efpga_tb;
     $display("FIGURE shift_end_ns %0.3f", $realtime);
     if ($isunknown(scan_out)) error("scan_out unknown after shifting");
 
-    scan_en = 0;
+    change_scan_en(0);
     scan_cycles(1);
-    scan_en = 1;
+    change_scan_en(1);
     scan_cycles(4);
 
     test_mode = 0;
