@@ -1,5 +1,6 @@
 # TOP CLOCK TREE
 TOP_CTS_FILES = flow/efpga_top/layer_rc.tcl flow/efpga_top/cts_regions.tcl flow/efpga_top/cts_repair.tcl \
+	flow/efpga_top/scan_enable_tree.tcl \
 	flow/efpga_top/cts_balance.tcl
 
 $(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/place.sha flow-force

@@ -13,3 +13,6 @@ foreach region [$block getRegions] {
   incr removed
 }
 utl::info FLW 991 "$removed placement regions removed before the clock tree."
+
+# SCAN ENABLE TREE
+source flow/efpga_top/scan_enable_tree.tcl
