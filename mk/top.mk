@@ -179,3 +179,12 @@ top-signoff: $(TOP_FINAL)/6_final.gds
 	$(SIGNOFF) run signoff/efpga_top.toml $(TOP_SIGNOFF_VARS) --out build/signoff/top_full
 
 .PHONY: top-cts top-grt top-route top-final top-routed-picture top-signoff
+
+# SCAN ENABLE SETTLE TIMES
+# The figures of the integration notes' Scan section, from the final database.
+top-scan-enable-settle:
+	$(call top_orfs_variant,$(TOP_SETTLE_VARIANT)) run RUN_SCRIPT=scripts/scan_enable_settle.tcl RUN_LOG_NAME_STEM=scan_enable_settle
+
+TOP_SETTLE_VARIANT ?= eco
+
+.PHONY: top-scan-enable-settle
