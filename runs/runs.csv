@@ -103,3 +103,8 @@ tile-24,tile,whole sign-off run (SIGNOFF OPEN: 23 passed; open slack and two too
 top-20,top,electrical check on the views with pin limits (views_eco21; 66 input pins over 320 ps and 53 output pins over 10 fF at SS),15.6,,1.1,,,3462.2,25320,58b456b
 top-21,top,ECO try on top-19's routed base with repair_design on the views with pin limits (variant eco21; 147 buffers; clearing stage stopped on 17 markers; flat shift +31.9 ps against -53.8; not used),15.2,0,1.0,,699,3473.3,,58b456b
 top-21,top,new base on the views with pin limits (make top-final TOP_WORK=build/flow/efpga_top21; 1399 placement repair buffers; hold -3.9 ps left after the tree; judged at global route; detailed route not read),,,-3.9,0,,,,85b8897
+tile-26,tile,routed base on the RTL with Wilton turns and scan_en timed (clean build folder; global route 168012 um; detailed route 0 violations),,,,0,0,,,bf547bd
+tile-26,tile,ECO (6 hold cells; 1550 cells to SLVT; no marker on its nets); whole sign-off run: slack fails (setup -8.2 ps and hold -1.8 ps in func and config),-8.2,-107,-1.8,,0,4314.7,31711,3fdbc5d
+top-22,top,first base on the new RTL and tile-26's views (scan_en on the placement-repair chain; judged at global route: u_tile_7/scan_en -171.5 ps; detailed route stopped),-171.5,-612,-4.9,0,,,,056f83d
+top-22,top,base with the scan enable tree (build folder efpga_top_trunk; global route worst setup +0.14 ps; detailed route 0 violations); sign-off main group: setup +16.7 ps; hold -5.4 ps; port skew 62.7 ps; 14 pins over the slew limit,16.7,0,-5.4,0,0,3473.3,,3fdbc5d
+top-22,top,ECO on the routed base (2 hold endpoints and 4 cells; no pin access at two lane scan enables on scan enable tree nets; 18 markers on its nets against 12 allowed; stopped before the clearing stage; not used),,,,,18,,,3fdbc5d

@@ -13,94 +13,51 @@ staggered shift phases.
 
 ![Routed tile](doc/tile_routed.png)
 
-The routed tile (tile-24, its regions by cluster) is above; the routed top
-(top-20, its final database) is in `doc/top_routed.png`.
+The routed tile (tile-26's routed base, its regions by cluster, `make
+tile-routed-picture`) is above. The routed top in `doc/top_routed.png` is
+top-20's, the layout before the changes of 25 December.
 
-**Status: not signed off.** The RTL is frozen at commit 58cea05, with three
-later changes, each with its reason (see RTL freeze). Both levels go from
-the RTL through scan, clock trees and routing to a GDS, and each level's
-final database is an ECO on its routed database. Every figure below comes
-from tile-24 and top-20 on the RTL of commit 73bb6e1 (the current RTL), and
-a whole `signoff run` has been made on each level's final database (tile:
-build/signoff/tile24_whole, top: build/signoff/top20_whole), both SIGNOFF
-OPEN, besides the check groups listed below. Every miss stands in
-`signoff/pending`.
+**Status: not signed off.** The RTL is frozen at commit 58cea05, with five
+later changes, each with its reason (see RTL freeze); the last two, the
+command FIFO's reset crossing and the switch blocks' Wilton turns, came on
+25 December with `scan_en` timed from its port. Both levels were built
+again from a clean build folder on that RTL (commit 056f83d) and those
+constraints, each from the RTL through scan, clock trees and routing to a
+GDS with its final database an ECO on its routed database:
 
-- Tile-24 (`runs/tile-24.rst`): the routed base (`make tile-final`) and the
-  ECO (`make tile-eco`), which adds 6 hold buffers and moves the cells of
-  every path that misses setup to SLVT, and then routes the scan input
-  buffer's net again in a session of its own. Built from a clean build
-  folder with the flow of commit 3f4e589; its ECO, run again with the flow
-  of commit f7cde8e, gave a final database identical in its SHA-256.
-- Top-20 (`runs/top-20.rst`): top-19's routed base (`runs/top-19.rst`,
-  flow of commit 484487f, placed and routed on the views of tile-24's
-  routed base, which have the ECO tile's LEF) with the ECO of commit
-  f7cde8e (`make top-eco TILE_VIEWS=build/flow/efpga_tile/views`), merged
-  with the ECO tile's layout. Sign-off reads the ECO tile's views and
-  layout (the defaults in `signoff/efpga_top.toml`). Its ECO stage, run
-  again with the committed script, gave a database identical in its
-  SHA-256.
+- Tile-26 (`runs/tile-26.rst`): `make tile-final`, `make tile-views`,
+  `make tile-eco tile-eco-views`, with the flow of commit bf547bd. The ECO
+  adds 6 hold buffers and moves 1,550 cells on failing paths to SLVT; its
+  clearing stage found no marker on its nets.
+- Top-22 (`runs/top-22.rst`): placed and routed on tile-26's routed base
+  views (`TILE_VIEWS=build/flow/efpga_tile/views`) with the scan enable
+  tree of commit 3fdbc5d, in the build folder `build/flow/efpga_top_trunk`
+  (`TOP_WORK`), and merged with the ECO tile's layout (`TILE_GDS`). Its
+  ECO stopped on routing markers, so the routed base is the final top, and
+  sign-off reads it with `-D top_variant=base` and the ECO tile's views and
+  layout (the defaults of `signoff/efpga_top.toml`).
 
-What passes and what does not (details in the sign-off table and open items):
-
-- The tile's whole `signoff run` (24 December, build/signoff/tile24_whole,
-  `-j 4 --record`, 19:38 to 23:11, bench of commit d34475b) reads SIGNOFF
-  OPEN: 23 checks pass, DRC, LVS, power, IR, gate simulation (18 of 18)
-  and mutants (26 of 30, 20 of 20) among them, and slack, constrained and
-  exceptions are open on their rows (`runs/tile-24.rst`). Its 21 figures
-  are in `runs/signoff.csv`.
-- The tile passes every check of its first group but slack (setup -15.8 ps
-  in func and config at SS, 34 endpoints) and the two tool rows; its DRC,
-  LVS, power, IR and gate simulation pass. The first group, run again on
-  24 December with signoff 1.6d (build/signoff/tile24_main3), reads the
-  same: slack, constrained and exceptions open on their rows. A seventh
-  try at the setup miss, copies of the cells that drive the failing paths,
-  read worse (-24.1 ps, `runs/tile-25-clone.rst`) and is not used.
-- The top's whole `signoff run` (24 December, build/signoff/top20_whole,
-  `-j 6 --record`, 17:58 to 18:50) reads
-  SIGNOFF OPEN: 27 checks pass, gatesim and levels are open on their rows,
-  and frozen, antenna, rebuilt, faults and record do not apply (record
-  wrote the run's 21 figures to `runs/signoff.csv`).
-- The top passes every check of its first group but levels, which waits
-  for the tile: routing (no short), slack (setup +15.6 ps, hold +1.1 ps, in
-  every mode and corner), electrical (slew at most 0.316 ns against 0.32),
-  clocks (fab_clk port skew 34.5 ps against 55.6 ps); DRC, LVS, power and
-  IR pass. Its gate simulation fails from random starts in this
-  configuration: the tiles run as their RTL there, whose unconfigured
-  loops have no delay, and the tool's netlist delays do not reach them
-  (two `tool:` rows). With the cut cells delayed by a cell model
-  (`signoff/efpga_top-gatesim.toml`, gate simulation alone, since the
-  model would slow the RTL bench from 40 s to 957 s), every run passes on
-  both netlists from every start.
+Figures from tile-24 and top-20, the layouts of the RTL before these
+changes, are kept in their run records and in `runs/signoff.csv`; they do
+not describe the current RTL.
 
 ## Sign-off
 
-| check | tile (tile-24) | top (top-20) |
+| check | tile (tile-26) | top (top-22) |
 |---|---|---|
-| lock, size, structure, placement, parasitics, corners, grid, sdc, crossings, clocks, electrical | PASS | PASS on the views without pin limits; clocks: fab_clk port skew 34.5 ps against 55.6 ps; electrical: slew at most 0.316 ns against 0.32 ns (top-19: 0.3344 ns over). On the views of commit 58b456b, which give the tile's pins their limits, electrical fails: 66 tile input pins over 320 ps (worst 0.849 ns) and 53 output pins over 10 fF (worst 27.5 fF), build/signoff/top20_electrical_views21, rows `efpga_top:electrical:*` |
-| routing | PASS | PASS: 0 opens, 0 shorts (top-19: 2 M2 shorts left by its ECO) |
-| macros | not applicable | PASS |
-| equivalence, rtl | PASS | PASS (the tile `scan_in` pins held at 0 under `[[inserted]]`) |
-| constrained, exceptions | open on their tool rows | PASS |
-| slack | OPEN: setup -15.8 ps in func and config at SS (34 of 13,272 endpoints); hold +6.3 ps, met in every mode and corner | PASS: setup +15.6 ps (func and config at SS), +18.2 ps (shift and capture); hold +1.1 ps (SS, func and config), +2.0 ps (FF, shift and capture; top-19: -11.4 ps from `ring_in_valid`) |
-| DRC, LVS | PASS (DRC 667 s on 36 of 88 windows, LVS 40 s) | PASS (DRC 3,038 s, LVS 292 s) |
-| power and IR, virus workload | PASS: 10.99 mW at TT; IR 0.226% VDD, 0.275% VSS against 0.6% | PASS: 100.2 mW at TT, each tile's 10.987 mW (tile-24) added; IR 0.588% VDD, 0.605% VSS against 1.8% |
-| power and IR, shift workload | PASS: 7.584 mW at TT; IR 0.105% VDD, 0.105% VSS against 0.6% | PASS: 65.99 mW at TT, each tile's 7.584 mW (tile-24) added; IR 0.400% VDD, 0.414% VSS against 1.8% |
-| gate simulation | PASS: every bench run on the synthesized and final netlists from three random starts and from all ones (`--only gatesim -j 4`, 07:40 to 10:30) | open on two `tool:` rows: 2 of 20 items pass in `signoff/efpga_top.toml` (the shift run); the other nine runs fail from the second random start, as the tiles' RTL loops oscillate with no delay. Stand-in, `signoff/efpga_top-gatesim.toml` (the same configuration with the cut cells delayed 20 ps): all 20 items pass, every bench run on both netlists from three random starts and from all ones (build/signoff/top20_gatesim_delayed) |
-| levels | not applicable | OPEN: the tile's whole run reads OPEN, not PASS (tile24_whole) |
-| design, bench, coverage, mutants | PASS in CI on the RTL | PASS in CI on the RTL |
-| frozen, rebuilt, faults | not applicable (nothing frozen, rebuilt or planted is listed) | not applicable |
-| goals, record | in the whole run (tile24_whole): goals not applicable (no goal has a bound); record wrote the run's 21 figures to `runs/signoff.csv` | in the whole run (top20_whole): goals PASS; record wrote the run's figures to `runs/signoff.csv` (`--record`) |
-| whole run | SIGNOFF OPEN (tile24_whole): 23 passed; open: slack, constrained, exceptions, each on its row; DRC, power, IR, gatesim 18 of 18, mutants 26 of 30 and 20 of 20 pass | SIGNOFF OPEN (top20_whole): 27 passed; open: gatesim, levels; DRC PASS (2,982 s), mutants 28 of 30 and 19 of 20 |
+| lock, size, structure, placement, parasitics, corners, grid, crossings, electrical, routing, equivalence, rtl, LVS | PASS (whole run tile26_whole) | PASS on top-22's routed base (top22_base_main; crossings 11 of 11 with the FIFO's new reset synchronizer); LVS PASS (top22_base_drc_lvs, 315 s); electrical FAIL: 14 pins of the top's own lanes over the 320 ps slew limit by at most 8 ps (a lane clock gate's enable, 12 scan enables at the leaves of the scan enable tree), and no tile pin over its limits (top-20: 66 input pins up to 849 ps, 53 output pins up to 27.5 fF) |
+| slack | FAIL: setup -8.2 ps in func and config at SS (44 of 13,272 endpoints, TNS -0.107 ns; the spine-in bound from `trk_in[28]` into a switch-block cut gate), open on its row; hold -1.8 ps in func and config at FF (2 of 10,704 endpoints, a lane flop into a flop bank), a new row | FAIL: setup +16.7 ps, met in every mode and corner, `scan_en` included (phase 0's far tiles +325.7 ps at SS); hold -5.4 ps in shift and capture at FF (2 endpoints, `u_tile_6/scan_out[0]` into a lane flop's scan input) and -0.6 ps in func and config at FF (1 endpoint). The ECO that mends them (4 cells) stopped on 18 routing markers (`runs/top-22.rst`), so the routed base is the final database |
+| clocks | PASS | FAIL: fab_clk port skew 62.7 ps at SS against 55.6 ps (10 of 279 port registers; top-20: 34.5 ps), a new row |
+| design, bench | PASS (bench 17 of 17 items) | PASS (bench 20 of 20, top26_ci) |
+| coverage, mutants | in the whole run, not finished at this commit | PASS: coverage 3 of 3; mutants 30 of 30 and 20 of 20 (top26_ci, bench before the scan_en monitor) |
+| DRC, power, IR, gatesim | in the whole run, not finished at this commit | LVS PASS (top22_base_drc_lvs, 315 s); power and IR PASS with the virus workload: 100.9 mW at TT, IR 0.590% VDD and 0.606% VSS against 1.8% (top22_base_power; each tile counted at tile-24's 10.987 mW, the figure in `signoff/power/efpga_top-virus.toml`); DRC running at this commit; gatesim not run on top-22 |
+| levels | not applicable | OPEN: the tile's whole run does not read PASS |
 
-The checks ran in groups, each with its own `--out` under `build/signoff`:
-`--only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels`,
-`--only drc,lvs`, `--only gatesim`, and `--only power,ir` with
-`-D workload=virus` and with `-D workload=shift`, at each level with the
-defaults of its configuration (the ECO databases of both levels and the
-ECO tile's views and layout). The tile's figures are in `runs/tile-24.rst`
-and `runs/tile-24-reports.txt`, the top's in `runs/top-20.rst` and
-`runs/top-20-reports.txt`.
+The tile's whole run (`signoff run signoff/efpga_tile.toml -j 3 --record`,
+build/signoff/tile26_whole, from 11:06 on 25 December) started while the
+bench's scan_en monitor was being added to the working tree, so its bench,
+coverage and mutants record no committed bench. At this commit it had given the checks above and was still running (DRC, coverage, mutants, gatesim, power, IR).
+The top's groups ran on top-22's final database: `--only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels -j 3` (top22_base_main), `--only drc,lvs -j 2` (top22_base_drc_lvs) and `--only power,ir -j 3` (top22_base_power), each with `-D top_variant=base`; the top's bench, coverage and mutants ran on the RTL (top26_ci, `--only lock,design,bench,coverage,mutants -j 2`).
 
 ## Targets
 
@@ -108,23 +65,23 @@ and `runs/tile-24-reports.txt`, the top's in `runs/top-20.rst` and
 |---|---|---|---|
 | pass-through throughput | 128 bits a cycle | 128 | bench `passthrough` |
 | SoC input to the far cluster flop of a row-0 tile | at most 4 cycles | 3 | bench `functions` |
-| switch-block hop, track to track, SS | at most 100 ps | 88.4 ps on the final tile (`scripts/segments.tcl`) | tile-24 |
-| one cycle, cluster flop through crossbar and one cone to the flop bank | met | +500.5 ps at SS on the final tile, all 48 cluster and cone rows, worst path 504.6 ps from the launching register's clock pin (`make cluster-path`; tile-12's placement: +371.9 ps) | tile-24 |
-| setup and hold, four modes, SS and FF | met | tile: setup -15.8 ps (func, config), hold +6.3 ps; top: setup +15.6 ps, hold +1.1 ps, met in every mode and corner (see the sign-off table) | tile-24, top-20 |
+| switch-block hop, track to track, SS | at most 100 ps | 84.7 ps on the final tile (`scripts/segments.tcl`; tile-24: 88.4) | tile-26 |
+| one cycle, cluster flop through crossbar and one cone to the flop bank | met | +487.7 ps at SS on the final tile, all 48 cluster and cone rows, worst path 564.1 ps (`make cluster-path`; tile-24: +500.5 ps) | tile-26 |
+| setup and hold, four modes, SS and FF | met | tile: setup -8.2 ps (func, config), hold -1.8 ps (func, config at FF); top: setup +16.7 ps, hold -5.4 ps (shift, capture at FF) and -0.6 ps (func, config at FF) (see the sign-off table) | tile-26, top-22 |
 | clusters per tile | 9 to 15, whole rows of three | 12 | tile-01 |
-| tile cells | about 25,000 | 29,239 synthesized (sign-off's count), 31,320 in the final database (fill, decap and taps aside) | tile-24 |
-| top cells of its own | about 13,000 | 20,846 synthesized (sign-off's count), 25,320 in the final database (fill, decap, taps and the tiles aside; 2,169 of them hold buffers) | top-20 |
-| tile outline | 3:2 at 52% | 73.224 x 108.810 um, 51.9% at start (tile-12), 57.0% in the final database | tile-24 |
+| tile cells | about 25,000 | 31,711 in the final database (fill, decap and taps aside; physical targets) | tile-26 |
+| top cells of its own | about 13,000 | 20,842 synthesized (sign-off's count); 25,406 in the final database (fill, decap, taps and the tiles aside; 1,896 of them hold buffers) | top-22 |
+| tile outline | 3:2 at 52% | 73.224 x 108.810 um, 51.9% at start (tile-12), 57.4% in the final database | tile-26 |
 | top die | | 196.182 x 493.830 um | top-07 |
 | channels between tiles | at most 10 um | 3.510 um | top-07 |
-| SLVT share | at most 28% of cells | 16.0% of the final tile (4,996 of 31,320, after the ECO's swaps); 2.0% of the top (509 of 25,320) | tile-24, top-20 |
-| hold buffers | under 8% of cell area | tile 1.17% (685 buffers with the ECO's own, 49.9 of 4,285.7 um2); top 6.36% (2,169 cells, 220.2 of 3,462.2 um2) | tile-24, top-20 |
-| static IR drop | 3% per rail, shared between the levels | tile (share 0.6%): virus 0.226% VDD, 0.275% VSS; shift 0.105% VDD, 0.105% VSS. Top (share 1.8%), each tile's power from tile-24 added: virus 0.588% VDD, 0.605% VSS; shift 0.400% VDD, 0.414% VSS | tile-24, top-20 |
-| scan chains | 16, balanced within 5% | tile chains 2,634 and 2,635 flops with six lockup latches; top chains 2,895 to 2,898 (0.10%), scan check PASS at both levels | tile-24, top-20 |
-| flops per phase in a tile | within 1% | 1,312 / 1,323 / 1,317 / 1,317 (scan check) | tile-24 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, CI at 3f4e589 |
-| mutants caught | 85% of 30, 70% of 20 | tile 29/30 and 20/20, top 30/30 and 19/20 | sign-off mutants at c9b13b2 (`--only lock,design,bench,coverage,mutants`, tile_mut and top_mut) |
-| shift simulation through every chain | passes on the final netlist | PASS: all 16 chains of the top's ECO netlist with the ECO tile's netlist, 2,096 bits over 3,026 cycles, no error (`scripts/shift_sim.sh`) | top-20 |
+| SLVT share | at most 28% of cells | 15.4% of the final tile (4,869 of 31,711, after the ECO's swaps); top 1.4% (366 of 25,406) | tile-26, top-22 |
+| hold buffers | under 8% of cell area | tile 1.81% (1,071 buffers with the ECO's own, 78.1 of 4,314.7 um2); top 5.57% (1,896 cells, 193.4 of 3,473.3 um2) | tile-26, top-22 |
+| static IR drop | 3% per rail, shared between the levels | tile: in its whole run, not finished at this commit; top (share 1.8%, virus, each tile at tile-24's power): 0.590% VDD, 0.606% VSS | tile-26, top-22 |
+| scan chains | 16, balanced within 5% | tile chains 2,634 and 2,635 flops with six lockup latches (scan check PASS); top chains 2,895 to 2,898 (0.10%), scan check PASS | tile-26, top-22 |
+| flops per phase in a tile | within 1% | 1,312 / 1,323 / 1,317 / 1,317 (scan check) | tile-26 |
+| coverage | 90% of lines and branches | top PASS (top26_ci, RTL of commit 056f83d); tile in its whole run, not finished at this commit | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 | top 30/30 and 20/20 (top26_ci; one of them caught by hanging the bench); tile in its whole run, not finished at this commit | sign-off mutants |
+| shift simulation through every chain | passes on the final netlist | not run on top-22 (top-20: PASS, all 16 chains, `scripts/shift_sim.sh`) | top-20 |
 
 ## RTL freeze
 
@@ -166,67 +123,79 @@ Two more changes have followed, after tile-17 and top-17:
   without the drain (`tests/cases/frame_engine_no_drain.patch`) and fails
   with 8 errors, as it must.
 
-The bench passes all ten runs on this RTL. Since then it has gained
-seven connection-block meshes in `sweep_second`, which show every
-connection-block code in every tile, and an eleventh run, `capture`, with
-one capture edge in test mode between two traffic cycles (the tile's list
-has it as its tenth). All eleven pass on the RTL, and
-`make bench-fault-case` places four faults that sign-off's mutants had
-left alive and sees the bench fail on each. CI's test command (`.ci/run`)
-passed on it at commit 3f4e589 in a clean checkout with an empty HOME on a
-new machine (15 steps, 0 failed), its sign-off groups (lock, design, bench,
-coverage, mutants) included at both levels, with the same mutant survivors
-as listed under open items.
+Two more changes followed on 25 December, each for a failing case:
+
+- The command FIFO's reset crossing (commit 056f83d). Reason: with
+  fab_clk stopped through a ring reset, or at 6.7 MHz through a fab reset,
+  the node acknowledged a command and the FIFO wrote it before the read
+  side had taken or left the reset; the read side then waited for a zero
+  write pointer that never came, the command was lost and the FIFO took
+  no further command until the next reset (the fault behind top mutant
+  92). The ring node and the FIFO's write side now take commands only once
+  the read side's release has crossed to ring_clk, and the read side
+  leaves reset only after a fresh sample of the write pointer at zero. The
+  interface's Resets section gives the edges; at the rated clocks packets
+  are handled from the third or fourth ring_clk edge after the release.
+  The bench run `reset_clocks` fails on the earlier RTL (19 errors) and
+  passes now.
+- The switch blocks' turns (commit 8994f3e). Reason: codes 1 and 2 used
+  one rule for every outgoing side, which is Wilton's pattern for N alone,
+  so five of the eight turn directions took another track. They now take
+  the tracks of the pattern for each side, and the model, the bitstream
+  assembler and the vectors follow. The bench run `wilton` (RTL only, under
+  `SWITCH_BLOCK_PROBE`) fails on the earlier wiring (5 errors, one for each
+  wrong direction) and passes now.
+
+The constraints changed with them (commit bf547bd): `scan_en` is now timed
+from its port in the capture mode, under the 2.5 ns scan budget against
+phase 0 with phases 1 to 3 a period later, where it had been held by case
+analysis in every mode and declared false in the flow. The rule behind the
+multicycle is stated in the integration notes' Scan section, and the bench
+asserts it in every run (commit 9699567).
+
+The bench has 13 runs (`make bench`), all passing on this RTL; the top's
+sign-off list has 12 of them (not `wilton`, which reaches inside the
+design), the tile's 10. `make bench-fault-case` places four faults that
+sign-off's mutants had left alive and sees the bench fail on each.
 
 ## Open items
 
 Each stands in `signoff/pending` with its figure.
 
-- **Tile pins at the top** (rows `efpga_top:electrical:slew/*` and
-  `efpga_top:electrical:capacitance/*`): the tile's views gave their pins
-  no design rules, and their checks are scalars taken at a sharp edge, so
-  neither the top's repair nor its sign-off saw slow edges at the tiles.
-  Top-20 reaches the far tiles' `cfg_data`, `cfg_shift` and `scan_in` pins
-  with up to 849 ps, and loads `trk_out` pins with up to 27.5 fF. Since
-  commit 58b456b the views give every input pin a 320 ps transition limit
-  and every output pin a 10 fF load (`flow/efpga_tile/abstract.tcl`). An
-  ECO that repaired those nets on top-19's routed base (variant eco21,
-  `runs/top-21.rst`) took flat timing in shift and capture from -53.8 to
-  +31.9 ps, but its clearing stage stopped on 17 routing markers at the new
-  buffers in the spine, so top-20 stays the final top. The repair belongs
-  in the top's flow: a new base on these views (`make top-final
-  TOP_WORK=build/flow/efpga_top21`) inserted 1,399 buffers in placement
-  (top-19: 740) and reached global route with no overflow; its detailed
-  route and everything after it have not been read.
-
-- **Tile setup** (rows `tile_setup`, `efpga_tile:slack:setup/*`): -15.8 ps
-  in func and config at SS, 34 of 13,272 endpoints, -0.19 ns in all
-  (tile-24, the same as tile-23; tile-17 on the freeze's flop bank: -16.6
-  ps, 61 endpoints). They are capture segments from a switch-block cut
-  through a connection block, the crossbar and one cone into a flop bank
-  flop, against the 480 ps bound, every cell in SLVT. Seven tries are
-  recorded in the row: SLVT swaps, larger drives, setup repair after the
-  tree, splitting loads, XNOR2x2, the RTL change of the flop bank, which
-  takes the bank's part from 94 to 76 ps, and copies of the x1 cells that
-  drive the failing paths (`runs/tile-25-clone.rst`, `make
-  tile-eco-clone`: 13 copies, and the worst slack read -24.1 ps on the
-  routed copies, worse; placement estimates of better placed copies gained
-  at most 11 ps). What is left is a cone's last XNOR2x1 with seven loads
-  (103 ps of slew) 10 um from the flop bank, and the depth of the route
-  from the cut; that needs a shallower element or a cut nearer the flop
-  bank, a change to the RTL.
-- **Top ECO route, top hold in shift and top slew**: closed on top-20
-  (`runs/top-20.rst`). The ECO times the ring ports against `scan_clk_3`
-  too (`constraints/efpga_top/eco.sdc`), which mends the hold miss from
-  `ring_in_valid` (top-19: -11.4 ps at FF); it moves `wire1179`, the
-  repeater of `test_mode` to 20 lane clock gates, to the centre of its
-  loads (top-19: slew 0.3344 ns at the far ones against 0.32); and its
-  clearing stage routes again, in a session of its own, both nets of every
-  marker that names one of the ECO's nets. Its two earlier tries on
-  top-20 failed: four markers allowed against seven shorts, then the
-  ECO's own seven nets alone, after which six shorts came back in the same
-  places.
-- **Flat timing** (row `flat_timing`): on top-20 with tile-24 (`make flat-timing`, both
+- **Top hold and the top's ECO** (slack rows of the top): top-22's routed
+  base misses hold by 5.4 ps in shift and capture at FF (`u_tile_6/scan_out[0]`
+  into a lane flop's scan input) and by 0.6 ps in func and config at FF.
+  Its ECO mends both with four cells, but the router found no access to
+  two lane scan enables on nets of the scan enable tree, routed those nets
+  again from the start, and left 18 markers on the nets it routed against
+  the 12 it allows, so it stopped before its clearing stage
+  (`runs/top-22.rst`) and `make top-eco` fails on this layout. The routed
+  base is the final top.
+- **Top port skew** (row `efpga_top:clocks:port_skew/*`): fab_clk reaches
+  the top's port registers up to 62.7 ps from their mean at SS (55.6 ps
+  allowed; top-20: 34.5 ps). The scan enable tree is built ahead of the
+  clock tree and moves the placement it is balanced on; the balance was not
+  tuned again.
+- **Top slew** (row `efpga_top:electrical:slew/*`): no tile pin is over its
+  limits any more, since top-22 was placed and routed on views with pin
+  limits (top-20: 66 input pins up to 849 ps, 53 output pins up to 27.5
+  fF). 14 pins of the top's own lanes are over 320 ps by at most 8 ps: one
+  lane clock gate's enable, as on top-19, and 12 scan enables at leaves of
+  the scan enable tree, whose 38 leaf buffers took about 110 scan enables
+  each before repair split them.
+- **Tile timing** (rows `tile_setup`, `efpga_tile:slack:setup/*`,
+  `efpga_tile:slack:hold/*`): tile-26 misses setup by 8.2 ps in func and
+  config at SS (44 of 13,272 endpoints; the worst is now the spine-in bound
+  from `trk_in[28]` into a switch-block cut gate, where tile-24's -15.8 ps
+  was a capture segment), and hold by 1.8 ps in func and config at FF (2
+  endpoints, a lane flop into a flop bank), which its ECO, repairing only
+  endpoints below 0 under its own extraction, did not see. Seven tries at
+  the capture segments are recorded in the setup row.
+- **scan_en**: timed in capture at both levels from this pass on, and met:
+  the tile's port reaches its farthest scan enable 1.13 ns after it at
+  global route, and the top's tree leaves phase 0 325.7 ps at the far
+  tiles. The settle times are in the integration notes' Scan section.
+- **Flat timing** (row `flat_timing`): not run on top-22 and tile-26. On top-20 with tile-24 (`make flat-timing`, both
   netlists and each tile's SPEF), func at SS misses by 201.4 ps inside the
   tiles (top-19: 201.6), config at SS by 252.4 ps, shift and capture at SS
   by 53.8 ps from the frame engine's `cfg_data[30]` on phase 3 into a
@@ -253,7 +222,7 @@ Each stands in `signoff/pending` with its figure.
   worst of these routes +31.8 ps and nothing sped up the spine's row muxes
   (OA211x2, 130 to 160 ps a row). A top budget for the spine share is the
   next fix.
-- **Top gate simulation** (`tool:` rows `efpga_top:gatesim:synth/*`,
+- **Top gate simulation** (`tool:` rows `efpga_top:gatesim:synth/*`, not run on top-22;
   `efpga_top:gatesim:final/*`): at the top (top-20), 9 of the 10 bench
   runs fail from random starts on both netlists in `signoff/efpga_top.toml`,
   as the tiles run as their RTL there and the unconfigured fabric's loops
@@ -275,20 +244,18 @@ Each stands in `signoff/pending` with its figure.
   bench's speed, made Verilator's build of the bench grow past 17 and 48 GB
   and were stopped (`runs/top-20.rst`). The tile's gate
   simulation passes on tile-24.
-- **Top clock tree**: fab_clk at the top's registers spreads over 649.0 to
-  709.9 ps at the tree stage (top-19's base; top-18: 645.3 to 749.5), and
-  port skew passes. Phase 0's tree at the lane flops still spreads over
-  97.4 ps once routed (547.5 to 644.9 ps on top-20, `make
-  physical-targets`); hold repair covers the early ones with buffers
-  (2,169 cells, 6.36% of the top's cell area), and top-20's hold margins
-  are thin (+1.1 ps at SS, +2.0 ps at FF).
-- **One-cycle cluster path**: met on tile-24's final database (+500.5 ps
+- **Top clock tree**: on top-22 (`make physical-targets-top` on the routed
+  base) fab_clk through phase 0's mux reaches 2,082 registers between
+  582.4 and 669.6 ps and through phase 3's 1,780 between 574.2 and 634.7
+  ps; hold repair covers the early ones with 1,896 buffers (5.57% of the
+  top's cell area).
+- **One-cycle cluster path**: met on tile-26's final database (+487.7 ps at SS); on tile-24's (+500.5 ps
   at SS). Before commit c62f823 the check ran for three and a half hours
   on tile-17's final database, and 16 minutes on tile-24's, without a row:
   each of its filtered queries searched the whole tile from scratch until
   the script updated the timing once after each round's case analysis.
-- **Segments** (row `segments`): the hop meets its 100 ps (88.4 ps on
-  tile-24), and five classes are over their budgets on the final tile
+- **Segments** (row `segments`): the hop meets its 100 ps (84.7 ps on
+  tile-26), and five classes are over their budgets on the final tile
   (feed, link, through, capture, spine-out).
 - **Tool rows**: the timer breaks the fabric's loops at arcs of its own
   choice (`constrained`: 1,179 arcs in func and config, 892 in shift and
@@ -302,18 +269,10 @@ Each stands in `signoff/pending` with its figure.
   east side stuck at 0. Only the capture run closes the cuts while user
   flops load, and its one configuration reads 16 of the 64 incoming tracks
   of a cluster, not this one; more capture configurations would be needed
-  to read every track. Top, mutant 92: stage 1 of the fab-side ring reset
-  synchronizer stuck at 1, which releases the frame engine's command reset
-  one fab_clk edge early. With fab_clk running the FIFO's read side waits
-  longer than that for the write pointer at zero, so no traffic shows it.
-  It shows only when fab_clk is stopped through a ring reset and the node
-  acknowledges a command before fab_clk runs again, with both FIFO pointers
-  at zero. There the RTL loses that command, and the FIFO takes no further
-  command until the next reset, while the mutant executes it (a scratch
-  run on the mutant netlist of top_mut: status 0 instead of loading after
-  two acknowledged load-starts). The interface specification refuses a
-  packet while either domain is in reset, so this is a fault of the RTL,
-  which stays as frozen; the bench has no run for it.
+  to read every track. Top, mutant 92 (stage 1 of the fab-side ring reset
+  synchronizer stuck at 1) showed a fault of the RTL, which is mended
+  (commit 056f83d, see RTL freeze); that synchronizer is gone, and the
+  mutants of the new RTL are in the sign-off table.
 - The capture run and the connection-block meshes have not been run on the
   netlists (sign-off `gatesim`). The capture run pulses the four scan
   phases together, where the specification's capture mode gives each phase
@@ -324,16 +283,11 @@ Each stands in `signoff/pending` with its figure.
   second try showed that the ECO's count can stay at zero while the router
   leaves shorts on other nets; sign-off's routing and LVS checks found
   them.
-- The tile's marker clearing names its net and its obstruction in
-  `mk/tile.mk`, for this routed base; a new base needs them read again
-  from the ECO's log.
-- The top's ECO names the repeater that it moves (`wire1179`, in
-  `mk/top.mk`) for top-19's routed base; a new base needs it read again
-  from the slew report. Top-20's ECO stage database comes from its second
-  try (flow of commit c62f823); the stage, run again on 24 December with
-  the committed script at the same eight threads (variant `ecocheck`),
-  gave a database identical in its SHA-256 and the same seven markers on
-  its nets, as the tile's ECO did.
+- Tile-24's marker clearing and top-20's ECO named nets of their own
+  layouts (`TILE24_ECO_SETTINGS` and `TOP20_ECO_SETTINGS` in `mk/tile.mk`
+  and `mk/top.mk`, which ran at commit 7bc62a4); the layouts of this
+  RTL do not need them, and the clearing stage takes its nets from the
+  ECO's markers at both levels.
 
 ## Tools
 
@@ -366,13 +320,14 @@ make bench             # every bench run on the RTL
 make tile-place        # the tile through placement, with its scan chains
 make tile-final        # the tile through the clock trees and routing to GDS
 make tile-views        # the routed tile's LEF and Liberty, one corner a session
-make tile-eco          # the ECO on the routed tile (hold buffers, SLVT on failing paths, the last marker's net routed again), the tile's final database
+make tile-eco          # the ECO on the routed tile (hold buffers, SLVT on failing paths, the nets of its markers routed again), the tile's final database
 make tile-eco-views    # the ECO tile's LEF and Liberty, one corner a session
 make tile-eco-clone    # a try, not in the flow: copies of the cells that drive the failing paths (runs/tile-25-clone.rst)
-make top-final         # the top to GDS, on the ECO tile's views
+make top-final         # the top to GDS; top-22: make top-final TOP_WORK=build/flow/efpga_top_trunk \
+                       #   TILE_VIEWS=build/flow/efpga_tile/views TILE_GDS=build/flow/efpga_tile/results/asap7/efpga_tile/eco/6_final.gds
 make top-eco-repair    # a try, not in the flow: the ECO with repair_design on views with pin limits (runs/top-21.rst)
-make top-eco           # the ECO on the routed top (hold buffers, one repeater moved, SLVT on failing paths, marked nets routed again), the top's final database
-                       # top-20: make top-eco TILE_VIEWS=build/flow/efpga_tile/views (the routed base tile's views)
+make top-eco           # the ECO on the routed top (hold buffers, SLVT on failing paths, marked nets routed again); stops on top-22 (18 markers)
+make top-scan-enable-settle  # scan_en's settle times from the final top (TOP_SETTLE_VARIANT=base for top-22)
 make signoff           # both levels from the sources, sign-off and own checks
 make handoff           # GDS, netlist, SPEF, LEF, Liberty and SDC in build/handoff
 make own-cases         # the own checks on their bad inputs
