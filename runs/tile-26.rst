@@ -50,3 +50,34 @@ Own checks on the ECO database
    SEGMENTS FAIL (build/own/segments_tile26.rpt, SS): hop 84.7 ps of 100; feed
      521.9 of 400, link 284.9 of 250, through 624.7 of 550, capture 667.6 of
      500, spine-out 171.9 of 140; launch, two hops and capture 1,128.1 of 1,078 ps
+
+Sign-off
+--------
+
+``signoff run signoff/efpga_tile.toml -j 3 --record`` on the ECO database
+(build/signoff/tile26_whole, from 11:06). The run started while the bench's
+scan_en monitor was being added to the working tree, so its bench item
+records no committed bench; CI's group was run again on the committed
+bench (build/signoff/tile26_ci).
+
+.. code-block:: text
+
+   PASS lock, placement, size, structure, design, grid, lvs, equiv, rtl,
+        crossings, routing, parasitics, electrical, corners, clocks, sdc,
+        exceptions, bench (17 of 17)
+   FAIL slack: setup -8.2 ps in func and config at SS (44 of 13,272
+        endpoints, -0.107 ns in all), trk_in[28] to a switch-block cut gate
+        under the spine-in bound; hold -1.8 ps in func and config at FF (2
+        of 10,704 endpoints), a lane flop into a flop bank D input
+   OPEN constrained: 1,168 loop arcs in func and config, 891 in shift and
+        capture, on the tool rows
+
+   tile26_ci (--only lock,design,bench,coverage,mutants -j 4, committed bench):
+   PASS lock, design, bench (17 of 17), coverage
+   PASS mutants: 29 of 30 and 20 of 20; survivor 18, a switch-block force_low
+        stuck at 0 (as in tile_mut)
+
+   tile26_whole, later items: PASS power (10.90 mW at TT on the virus run,
+   summed from the run's instance table), ir (0.22% VDD, 0.26% VSS against
+   0.6%), drc (3 of 3, the deck on 36 of 88 windows); its gatesim and
+   mutants were still running when this record was written.

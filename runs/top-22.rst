@@ -120,3 +120,22 @@ with ``repair_design`` at no slew margin ahead of the hold buffers (``make
 top-eco-repair``, variant eco21, for the 14 slew misses) met the same
 access fault and was stopped to give the first the machine. The top's
 final database is therefore the routed base, and its hold misses stand.
+
+Sign-off of the final top
+-------------------------
+
+The routed base is the final database. Besides the first group above:
+
+.. code-block:: text
+
+   --only drc,lvs -D top_variant=base -j 2 (build/signoff/top22_base_drc_lvs)
+   PASS lvs (315 s)
+   --only power,ir -D top_variant=base -j 3 (build/signoff/top22_base_power)
+   PASS power: 100.9 mW at TT on the virus run, each tile at tile-24's 10.987 mW
+   PASS ir: 0.590% VDD at u_tile_4, 0.606% VSS at u_tile_5, against 1.8%
+   scan check PASS: chains 2,895 to 2,898 (0.10%), no flop off a chain
+   physical targets PASS: SLVT 366 of 25,406 (1.4%); hold buffers 1,896
+     cells, 193.4 of 3,473.3 um2 (5.57%)
+
+Not run on top-22: the top's gate simulation, flat timing and the shift
+simulation through every chain.

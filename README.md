@@ -23,7 +23,8 @@ command FIFO's reset crossing and the switch blocks' Wilton turns, came on
 25 December with `scan_en` timed from its port. Both levels were built
 again from a clean build folder on that RTL (commit 056f83d) and those
 constraints, each from the RTL through scan, clock trees and routing to a
-GDS with its final database an ECO on its routed database:
+GDS. The tile's final database is an ECO on its routed database; the top's
+is its routed base, since its ECO stopped:
 
 - Tile-26 (`runs/tile-26.rst`): `make tile-final`, `make tile-views`,
   `make tile-eco tile-eco-views`, with the flow of commit bf547bd. The ECO
@@ -47,16 +48,17 @@ not describe the current RTL.
 |---|---|---|
 | lock, size, structure, placement, parasitics, corners, grid, crossings, electrical, routing, equivalence, rtl, LVS | PASS (whole run tile26_whole) | PASS on top-22's routed base (top22_base_main; crossings 11 of 11 with the FIFO's new reset synchronizer); LVS PASS (top22_base_drc_lvs, 315 s); electrical FAIL: 14 pins of the top's own lanes over the 320 ps slew limit by at most 8 ps (a lane clock gate's enable, 12 scan enables at the leaves of the scan enable tree), and no tile pin over its limits (top-20: 66 input pins up to 849 ps, 53 output pins up to 27.5 fF) |
 | slack | FAIL: setup -8.2 ps in func and config at SS (44 of 13,272 endpoints, TNS -0.107 ns; the spine-in bound from `trk_in[28]` into a switch-block cut gate), open on its row; hold -1.8 ps in func and config at FF (2 of 10,704 endpoints, a lane flop into a flop bank), a new row | FAIL: setup +16.7 ps, met in every mode and corner, `scan_en` included (phase 0's far tiles +325.7 ps at SS); hold -5.4 ps in shift and capture at FF (2 endpoints, `u_tile_6/scan_out[0]` into a lane flop's scan input) and -0.6 ps in func and config at FF (1 endpoint). The ECO that mends them (4 cells) stopped on 18 routing markers (`runs/top-22.rst`), so the routed base is the final database |
+| sdc, exceptions, constrained, macros | sdc and exceptions PASS; constrained open on its `tool:` rows (1,168 and 891 loop arcs); no macro | PASS |
 | clocks | PASS | FAIL: fab_clk port skew 62.7 ps at SS against 55.6 ps (10 of 279 port registers; top-20: 34.5 ps), a new row |
 | design, bench | PASS (bench 17 of 17 items) | PASS (bench 20 of 20, top26_ci) |
-| coverage, mutants | in the whole run, not finished at this commit | PASS: coverage 3 of 3; mutants 30 of 30 and 20 of 20 (top26_ci, bench before the scan_en monitor) |
-| DRC, power, IR, gatesim | in the whole run, not finished at this commit | LVS PASS (top22_base_drc_lvs, 315 s); power and IR PASS with the virus workload: 100.9 mW at TT, IR 0.590% VDD and 0.606% VSS against 1.8% (top22_base_power; each tile counted at tile-24's 10.987 mW, the figure in `signoff/power/efpga_top-virus.toml`); DRC running at this commit; gatesim not run on top-22 |
+| coverage, mutants | PASS on the committed bench (tile26_ci): coverage 3 of 3; mutants 29 of 30 and 20 of 20 (survivor 18, as before) | PASS: coverage 3 of 3; mutants 30 of 30 and 20 of 20 (top26_ci, bench before the scan_en monitor) |
+| DRC, power, IR, gatesim | power PASS (10.90 mW at TT on the virus run, summed from the run's instance table) and IR PASS (0.22% VDD, 0.26% VSS against 0.6%); DRC PASS (3 of 3, the deck on 36 of 88 windows); gatesim still running in the whole run at this commit | LVS PASS (top22_base_drc_lvs, 315 s); power and IR PASS with the virus workload: 100.9 mW at TT, IR 0.590% VDD and 0.606% VSS against 1.8% (top22_base_power; each tile counted at tile-24's 10.987 mW, the figure in `signoff/power/efpga_top-virus.toml`); DRC was still running at this commit (top22_base_drc_lvs) and is not read; gatesim not run on top-22 |
 | levels | not applicable | OPEN: the tile's whole run does not read PASS |
 
 The tile's whole run (`signoff run signoff/efpga_tile.toml -j 3 --record`,
 build/signoff/tile26_whole, from 11:06 on 25 December) started while the
 bench's scan_en monitor was being added to the working tree, so its bench,
-coverage and mutants record no committed bench. At this commit it had given the checks above and was still running (DRC, coverage, mutants, gatesim, power, IR).
+coverage and mutants record no committed bench. At this commit it had given the checks above and was still running its gatesim and mutants, and had written no figures to `runs/signoff.csv`.
 The top's groups ran on top-22's final database: `--only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels -j 3` (top22_base_main), `--only drc,lvs -j 2` (top22_base_drc_lvs) and `--only power,ir -j 3` (top22_base_power), each with `-D top_variant=base`; the top's bench, coverage and mutants ran on the RTL (top26_ci, `--only lock,design,bench,coverage,mutants -j 2`).
 
 ## Targets
@@ -76,11 +78,11 @@ The top's groups ran on top-22's final database: `--only lock,size,equiv,rtl,str
 | channels between tiles | at most 10 um | 3.510 um | top-07 |
 | SLVT share | at most 28% of cells | 15.4% of the final tile (4,869 of 31,711, after the ECO's swaps); top 1.4% (366 of 25,406) | tile-26, top-22 |
 | hold buffers | under 8% of cell area | tile 1.81% (1,071 buffers with the ECO's own, 78.1 of 4,314.7 um2); top 5.57% (1,896 cells, 193.4 of 3,473.3 um2) | tile-26, top-22 |
-| static IR drop | 3% per rail, shared between the levels | tile: in its whole run, not finished at this commit; top (share 1.8%, virus, each tile at tile-24's power): 0.590% VDD, 0.606% VSS | tile-26, top-22 |
+| static IR drop | 3% per rail, shared between the levels | tile (share 0.6%, virus): 0.22% VDD, 0.26% VSS; top (share 1.8%, virus, each tile at tile-24's power): 0.590% VDD, 0.606% VSS | tile-26, top-22 |
 | scan chains | 16, balanced within 5% | tile chains 2,634 and 2,635 flops with six lockup latches (scan check PASS); top chains 2,895 to 2,898 (0.10%), scan check PASS | tile-26, top-22 |
 | flops per phase in a tile | within 1% | 1,312 / 1,323 / 1,317 / 1,317 (scan check) | tile-26 |
-| coverage | 90% of lines and branches | top PASS (top26_ci, RTL of commit 056f83d); tile in its whole run, not finished at this commit | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 | top 30/30 and 20/20 (top26_ci; one of them caught by hanging the bench); tile in its whole run, not finished at this commit | sign-off mutants |
+| coverage | 90% of lines and branches | top PASS (top26_ci, RTL of commit 056f83d); tile PASS (tile26_ci) | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 | top 30/30 and 20/20 (top26_ci; one of them caught by hanging the bench); tile 29/30 and 20/20 (tile26_ci) | sign-off mutants |
 | shift simulation through every chain | passes on the final netlist | not run on top-22 (top-20: PASS, all 16 chains, `scripts/shift_sim.sh`) | top-20 |
 
 ## RTL freeze
@@ -264,8 +266,8 @@ Each stands in `signoff/pending` with its figure.
   same result. `scripts/segments.tcl` stands in.
 - The locked planned sizes (50,000 cells for a tile and 26,000 for the top)
   are twice the requirements' 25,000 and 13,000 (row `locked_sizes`).
-- Mutant survivors in the runs tile_mut and top_mut (c9b13b2). Tile,
-  mutant 18: the force_low of cluster (3, 0)'s switch-block track 12 on the
+- Mutant survivors. Tile, mutant 18, alive in tile_mut (c9b13b2) and again
+  in tile26_ci on the new RTL and vectors: the force_low of cluster (3, 0)'s switch-block track 12 on the
   east side stuck at 0. Only the capture run closes the cuts while user
   flops load, and its one configuration reads 16 of the 64 incoming tracks
   of a cluster, not this one; more capture configurations would be needed
