@@ -130,6 +130,7 @@ The routed base is the final database. Besides the first group above:
 
    --only drc,lvs -D top_variant=base -j 2 (build/signoff/top22_base_drc_lvs)
    PASS lvs (315 s)
+   PASS drc (3 of 3, 4,222 s)
    --only power,ir -D top_variant=base -j 3 (build/signoff/top22_base_power)
    PASS power: 100.9 mW at TT on the virus run, each tile at tile-24's 10.987 mW
    PASS ir: 0.590% VDD at u_tile_4, 0.606% VSS at u_tile_5, against 1.8%

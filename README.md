@@ -52,7 +52,7 @@ not describe the current RTL.
 | clocks | PASS | FAIL: fab_clk port skew 62.7 ps at SS against 55.6 ps (10 of 279 port registers; top-20: 34.5 ps), a new row |
 | design, bench | PASS (bench 17 of 17 items) | PASS (bench 20 of 20, top26_ci) |
 | coverage, mutants | PASS on the committed bench (tile26_ci): coverage 3 of 3; mutants 29 of 30 and 20 of 20 (survivor 18, as before) | PASS: coverage 3 of 3; mutants 30 of 30 and 20 of 20 (top26_ci, bench before the scan_en monitor) |
-| DRC, power, IR, gatesim | power PASS (10.90 mW at TT on the virus run, summed from the run's instance table) and IR PASS (0.22% VDD, 0.26% VSS against 0.6%); DRC PASS (3 of 3, the deck on 36 of 88 windows); gatesim still running in the whole run at this commit | LVS PASS (top22_base_drc_lvs, 315 s); power and IR PASS with the virus workload: 100.9 mW at TT, IR 0.590% VDD and 0.606% VSS against 1.8% (top22_base_power; each tile counted at tile-24's 10.987 mW, the figure in `signoff/power/efpga_top-virus.toml`); DRC was still running at this commit (top22_base_drc_lvs) and is not read; gatesim not run on top-22 |
+| DRC, power, IR, gatesim | power PASS (10.90 mW at TT on the virus run, summed from the run's instance table) and IR PASS (0.22% VDD, 0.26% VSS against 0.6%); DRC PASS (3 of 3, the deck on 36 of 88 windows); gatesim still running in the whole run at this commit | LVS PASS (top22_base_drc_lvs, 315 s); power and IR PASS with the virus workload: 100.9 mW at TT, IR 0.590% VDD and 0.606% VSS against 1.8% (top22_base_power; each tile counted at tile-24's 10.987 mW, the figure in `signoff/power/efpga_top-virus.toml`); DRC PASS (top22_base_drc_lvs, 3 of 3, 4,222 s); gatesim not run on top-22 |
 | levels | not applicable | OPEN: the tile's whole run does not read PASS |
 
 The tile's whole run (`signoff run signoff/efpga_tile.toml -j 3 --record`,
