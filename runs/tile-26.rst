@@ -79,5 +79,6 @@ bench (build/signoff/tile26_ci).
 
    tile26_whole, later items: PASS power (10.90 mW at TT on the virus run,
    summed from the run's instance table), ir (0.22% VDD, 0.26% VSS against
-   0.6%), drc (3 of 3, the deck on 36 of 88 windows); its gatesim and
-   mutants were still running when this record was written.
+   0.6%), drc (3 of 3, the deck on 36 of 88 windows), gatesim (20 of 20),
+   mutants (survivor 18); SIGNOFF FAIL, 24 passed, failed: slack, open:
+   constrained; 23 figures recorded in runs/signoff.csv (13,486 s in all)

@@ -52,13 +52,13 @@ not describe the current RTL.
 | clocks | PASS | FAIL: fab_clk port skew 62.7 ps at SS against 55.6 ps (10 of 279 port registers; top-20: 34.5 ps), a new row |
 | design, bench | PASS (bench 17 of 17 items) | PASS (bench 20 of 20, top26_ci) |
 | coverage, mutants | PASS on the committed bench (tile26_ci): coverage 3 of 3; mutants 29 of 30 and 20 of 20 (survivor 18, as before) | PASS: coverage 3 of 3; mutants 30 of 30 and 20 of 20 (top26_ci, bench before the scan_en monitor) |
-| DRC, power, IR, gatesim | power PASS (10.90 mW at TT on the virus run, summed from the run's instance table) and IR PASS (0.22% VDD, 0.26% VSS against 0.6%); DRC PASS (3 of 3, the deck on 36 of 88 windows); gatesim still running in the whole run at this commit | LVS PASS (top22_base_drc_lvs, 315 s); power and IR PASS with the virus workload: 100.9 mW at TT, IR 0.590% VDD and 0.606% VSS against 1.8% (top22_base_power; each tile counted at tile-24's 10.987 mW, the figure in `signoff/power/efpga_top-virus.toml`); DRC PASS (top22_base_drc_lvs, 3 of 3, 4,222 s); gatesim not run on top-22 |
+| DRC, power, IR, gatesim | power PASS (10.90 mW at TT on the virus run, summed from the run's instance table) and IR PASS (0.22% VDD, 0.26% VSS against 0.6%); DRC PASS (3 of 3, the deck on 36 of 88 windows); gatesim PASS (20 of 20) | LVS PASS (top22_base_drc_lvs, 315 s); power and IR PASS with the virus workload: 100.9 mW at TT, IR 0.590% VDD and 0.606% VSS against 1.8% (top22_base_power; each tile counted at tile-24's 10.987 mW, the figure in `signoff/power/efpga_top-virus.toml`); DRC PASS (top22_base_drc_lvs, 3 of 3, 4,222 s); gatesim not run on top-22 |
 | levels | not applicable | OPEN: the tile's whole run does not read PASS |
 
 The tile's whole run (`signoff run signoff/efpga_tile.toml -j 3 --record`,
 build/signoff/tile26_whole, from 11:06 on 25 December) started while the
 bench's scan_en monitor was being added to the working tree, so its bench,
-coverage and mutants record no committed bench. At this commit it had given the checks above and was still running its gatesim and mutants, and had written no figures to `runs/signoff.csv`.
+coverage and mutants record no committed bench. It reads SIGNOFF FAIL: 24 checks pass (gatesim 20 of 20 and mutants with survivor 18 among them), slack fails and constrained is open on its tool rows; its 23 figures are in `runs/signoff.csv`.
 The top's groups ran on top-22's final database: `--only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels -j 3` (top22_base_main), `--only drc,lvs -j 2` (top22_base_drc_lvs) and `--only power,ir -j 3` (top22_base_power), each with `-D top_variant=base`; the top's bench, coverage and mutants ran on the RTL (top26_ci, `--only lock,design,bench,coverage,mutants -j 2`).
 
 ## Targets
