@@ -98,13 +98,6 @@ modes = ["func", "config"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 
-# scan_en is a scan port, timed in capture from its port with the scan
-# ports' 2.5 ns budget; the locked budgets name only scan_in and scan_out.
-[[timing.port]]
-name = "scan_en"
-modes = ["capture"]
-input_ns = [0.0, 2.5]
-
 [[timing.port]]
 name = "soc_*"
 modes = ["shift", "capture"]
