@@ -155,7 +155,8 @@ as when the host queues it right behind that frame while ``fab_clk`` is
 stopped, is held in the frame engine until the lanes have taken the frame:
 ``route_en`` then rises at the fourth ``fab_clk`` edge after the frame was
 taken, never earlier. The engine goes on taking commands meanwhile, and a
-load-start among them cancels the rise. An enable that comes later raises
+load-start among them cancels the rise, as ``fab_rst_n`` does. A ring reset
+does not cancel it. An enable that comes later raises
 ``route_en`` in the next cycle. No configuration bit changes while
 ``route_en`` is high. The bench's configuration monitor fails any run in which
 one does, and its ``enable_after_frame`` run queues the enable right behind the

@@ -94,14 +94,19 @@ module efpga_frame_engine (
   // gated clock shifts the lanes at the next edge. route_en must rise at an
   // edge after that one, so an enable that comes sooner after the last frame
   // waits here until the count is back at 0.
+  // The lanes' copy of cfg_shift has no reset, so a shift once started
+  // reaches the lanes whatever reset comes. The count therefore starts only
+  // where cfg_shift starts (outside the command reset) and is cleared only
+  // by the fabric reset, like the pending enable and route_en: a ring reset
+  // alone leaves it running.
   localparam [1:0] DRAIN_CYCLES = 2'd2;
 
   reg [1:0] drain_q;
 
   always @(posedge clk) begin
-    if (!command_reset_n)
+    if (!reset_n)
       drain_q <= 2'd0;
-    else if (frame && loading_q)
+    else if (command_reset_n && frame && loading_q)
       drain_q <= DRAIN_CYCLES;
     else if (drain_q != 2'd0)
       drain_q <= drain_q - 2'd1;
