@@ -45,7 +45,10 @@ tile-final: $(TILE_RESULTS)/6_final.gds
 # The top's sign-off reads these, one corner written per session.
 TILE_VIEWS_ROUTED = $(TILE_WORK)/views
 
-$(TILE_VIEWS_ROUTED)/efpga_tile.lef: $(TILE_RESULTS)/6_final.odb flow/efpga_tile/abstract.tcl
+$(TILE_STAMPS)/views.sha: $(TILE_STAMPS)/final.sha flow-force
+	$(call write_stamp,$(TILE_STAMPS)/final.sha flow/efpga_tile/abstract.tcl,$(TILE_CONFIG),,)
+
+$(TILE_VIEWS_ROUTED)/efpga_tile.lef: $(TILE_STAMPS)/views.sha | $(TILE_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	for corner in slow fast typical; do \
 	  $(TILE_ORFS) CORNERS=$$corner ABSTRACT_STAGE=6_final VIEWS_DIR=$(abspath $(@D)) \
@@ -87,10 +90,16 @@ TILE_ECO_FILES = flow/common/eco_hold.tcl flow/common/eco_setup.tcl flow/common/
 # Tile-24's ECO ran with TILE24_ECO_SETTINGS (commit 7bc62a4); the net and
 # obstruction belong to that layout alone. Since tile-26 the clearing stage
 # takes the nets from the ECO's markers, as at the top.
+# Tile-26's ECO buffered only endpoints below 0 at the endpoint itself
+# (commit bf547bd), and its SLVT swaps then took two of them to -1.8 ps at
+# sign-off. Since tile-27 every endpoint under 5 ps gets buffers, each in
+# front of the pin on its path with the most setup slack. A flop bank's D
+# input is reached through several configuration bits, each needing a buffer
+# of its own, and four an endpoint left one at -1.3 ps, so eight are allowed.
 TILE24_ECO_SETTINGS = ECO_SDC=constraints/efpga_tile/func.sdc ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=1 \
 	ECO_CLEAR_NETS=u_scan_in_buffer_1_out ECO_CLEAR_OBSTRUCTIONS=M5,63.490,62.600,63.542,62.900
 TILE_ECO_SETTINGS = ECO_SDC=constraints/efpga_tile/func.sdc ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=12 \
-	ECO_CLEAR_MARKED=1
+	ECO_CLEAR_MARKED=1 ECO_HOLD_FIND=5 ECO_HOLD_AT_PATH=1 ECO_HOLD_SETUP_KEEP=20 ECO_HOLD_BUFFERS=8
 
 # Each variant reruns when its scripts, constraints or settings change in
 # content, or when the routed base is made again.

@@ -171,16 +171,56 @@ if {$repair} {
     }
   }
 
+  # HOLD BUFFER PLACE
+  # With ECO_HOLD_AT_PATH=1 the buffer goes in front of the input pin on the
+  # worst hold path that has the most setup slack, rather than at the
+  # endpoint. Tile-26's misses ran from a lane flop through a flop bank's
+  # input gates, 22 ps from setup at D but 878 ps at the gate where the
+  # configuration bit enters.
+  proc eco_hold_pin {endpoint} {
+    if {![info exists ::env(ECO_HOLD_AT_PATH)] || !$::env(ECO_HOLD_AT_PATH)} {
+      return $endpoint
+    }
+    set best $endpoint
+    set best_slack [get_property [get_pins $endpoint] slack_max]
+    set path_end [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -group_path_count 1] 0]
+    foreach point [lrange [get_property $path_end points] 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[$iterm getInst] isDoNotTouch] || [[$iterm getNet] isDoNotTouch]} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack > $best_slack} {
+        set best [get_full_name $pin]
+        set best_slack $slack
+      }
+    }
+    utl::info FLW 978 [format "ECO: hold buffer for %s in front of %s (setup slack %.1f ps)." $endpoint $best $best_slack]
+    return $best
+  }
+
+  # ECO_HOLD_FIND takes every endpoint under that many ps of hold slack (0
+  # unless given), since the SLVT swaps after the route shorten hold paths
+  # that share cells with failing setup paths: on tile-26 they took two
+  # endpoints that the buffers had left at +0.2 ps to -1.9 ps.
   set margin $::env(HOLD_SLACK_MARGIN)
+  set find 0
+  if {[info exists ::env(ECO_HOLD_FIND)]} {
+    set find $::env(ECO_HOLD_FIND)
+  }
   set misses {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max $find -group_path_count 200 -endpoint_path_count 1] {
     lappend misses [get_full_name [get_property $path_end endpoint]]
   }
   set misses [lsort -unique $misses]
-  utl::info FLW 988 "ECO: [llength $misses] endpoints miss hold."
+  utl::info FLW 988 "ECO: [llength $misses] endpoints under $find ps of hold slack."
   # At most ECO_HOLD_BUFFERS buffers an endpoint (4 unless given). With
-  # ECO_HOLD_SETUP_KEEP, an endpoint gets no more buffers once its setup
-  # slack is under that many ps.
+  # ECO_HOLD_SETUP_KEEP, an endpoint gets no more buffers once the pin in
+  # front of which the next one would go has less setup slack than that.
   set most 4
   if {[info exists ::env(ECO_HOLD_BUFFERS)]} {
     set most $::env(ECO_HOLD_BUFFERS)
@@ -192,11 +232,12 @@ if {$repair} {
       if {$slack >= $margin} {
         break
       }
-      if {[info exists ::env(ECO_HOLD_SETUP_KEEP)] && [get_property [get_pins $pin] slack_max] < $::env(ECO_HOLD_SETUP_KEEP)} {
-        utl::info FLW 979 "ECO: setup slack [format %.1f [get_property [get_pins $pin] slack_max]] at $pin, no more buffers."
+      set target [eco_hold_pin $pin]
+      if {[info exists ::env(ECO_HOLD_SETUP_KEEP)] && [get_property [get_pins $target] slack_max] < $::env(ECO_HOLD_SETUP_KEEP)} {
+        utl::info FLW 979 "ECO: setup slack [format %.1f [get_property [get_pins $target] slack_max]] at $target, no more buffers."
         break
       }
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold_net
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $target] -buffer_name eco_hold -net_name eco_hold_net
     }
   }
   report_worst_slack -min -digits 1

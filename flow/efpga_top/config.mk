@@ -107,6 +107,11 @@ export CLOCK_SPLIT_REACH = 15
 # (top-16: phase 0's registers spread over 124 ps once routed).
 export CLOCK_HOIST_LATE = 10
 export CLOCK_HOIST_GAIN = 3
+# The I/O band's registers are the port registers of fab_clk, balanced to
+# within CLOCK_PORT_SPREAD ps of the latest of them at the slow corner on
+# placement parasitics, against sign-off's 55.6 ps from their mean.
+export CLOCK_PORT_REGISTERS = u_io_band/*
+export CLOCK_PORT_SPREAD = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/efpga_top/cts_repair.tcl
 export TOP_FLOW_SDC ?= constraints/efpga_top/flow.sdc

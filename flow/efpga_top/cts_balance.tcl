@@ -455,6 +455,48 @@ for {set round 0} {$mean ne "" && $round < 16} {incr round} {
   }
 }
 
+# PORT REGISTERS
+# Sign-off holds the port registers to 55.6 ps from their own mean, and
+# top-22 missed that by 7.1 ps: one leaf of ten I/O band registers came 61 ps
+# after the others' mean here, and 35 ps once routed. The port registers
+# that come more than CLOCK_PORT_SPREAD ps before the latest of them are
+# delayed up to that point, as the balance above does for every register.
+proc port_pins {clock patterns} {
+  estimate_parasitics -placement
+  set pins [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set name [get_full_name [$pin instance]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        dict set pins $pin [dict get $corners slow]
+        break
+      }
+    }
+  }
+  return $pins
+}
+set ports [port_pins fab_clk $::env(CLOCK_PORT_REGISTERS)]
+set latest [tcl::mathfunc::max {*}[dict values $ports]]
+set others [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] fab_clk] {
+  if {![dict exists $ports $pin]} {
+    dict set others $pin 1
+  }
+}
+set target [expr {$latest - $::env(CLOCK_PORT_SPREAD) * 1e-12}]
+utl::info FLW 990 [format "%d port registers at slow, %.1f to %.1f ps, target %.1f ps." [dict size $ports] \
+  [expr {[tcl::mathfunc::min {*}[dict values $ports]] * 1e12}] [expr {$latest * 1e12}] [expr {$target * 1e12}]]
+for {set round 0} {$round < 8} {incr round} {
+  if {[balance_early_registers fab_clk slow 10e-12 port_$round $target $others] == 0} {
+    break
+  }
+}
+set ports [port_pins fab_clk $::env(CLOCK_PORT_REGISTERS)]
+set times [dict values $ports]
+utl::info FLW 990 [format "%d port registers at slow after their balance, %.1f to %.1f ps, mean %.1f ps." [llength $times] \
+  [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}] \
+  [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]]
+
 # In shift the ring domain takes scan_clk_3 through its own mux, about
 # 360 ps ahead of the balanced phase 3 registers that share its chains, and
 # hold repair could not mend that. The registers that fab_clk reaches stay

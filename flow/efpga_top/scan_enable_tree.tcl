@@ -4,8 +4,8 @@
 # global route the port reached u_tile_7 1.0 ns after it, 171 ps too late
 # for phase 0 under the 2.5 ns scan budget, and with the tiles taken off
 # the chain its taps alone were 499 ps late. The chain is taken apart here
-# and scan_en is built again as a tree: a buffer for the scan enables of
-# each 20 um square, one above those for each 80 um square, and a trunk
+# and scan_en is built again as a tree: a buffer for each 24 scan enables
+# of a 20 um square, one above those for each 80 um square, and a trunk
 # from a buffer beside the port to those and to the tiles' pins, which
 # repair then buffers for its length.
 set block [ord::get_db_block]
@@ -76,22 +76,33 @@ foreach iterm $sinks {
   lappend leaves $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A leaf takes at most 24 scan enables. On top-22 one leaf took every scan
+# enable of its square, up to 110 in the lanes, and repair then split the
+# densest ones behind chains of small buffers whose far pins reached 326 ps
+# of slew, over the 320 ps limit.
+set leaf_loads 24
 set branches {}
-dict for {key members} [group_by $leaves [expr {20 * $dbu}]] {
-  set x 0
-  set y 0
-  foreach member $members {
-    set x [expr {$x + [lindex $member 1]}]
-    set y [expr {$y + [lindex $member 2]}]
+dict for {key square} [group_by $leaves [expr {20 * $dbu}]] {
+  set square [lsort -integer -index 1 [lsort -integer -index 2 $square]]
+  set parts [expr {([llength $square] + $leaf_loads - 1) / $leaf_loads}]
+  set size [expr {([llength $square] + $parts - 1) / $parts}]
+  for {set first 0} {$first < [llength $square]} {incr first $size} {
+    set members [lrange $square $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 1]}]
+      set y [expr {$y + [lindex $member 2]}]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set cell [expr {[llength $members] > 12 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    set leaf [tree_buffer $cell $x $y scan_en_leaf_[incr count]]
+    foreach member $members {
+      [lindex $member 0] connect [[$leaf findITerm Y] getNet]
+    }
+    lappend branches [$leaf findITerm A] $x $y
   }
-  set x [expr {$x / [llength $members]}]
-  set y [expr {$y / [llength $members]}]
-  set cell [expr {[llength $members] > 24 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
-  set leaf [tree_buffer $cell $x $y scan_en_leaf_[incr count]]
-  foreach member $members {
-    [lindex $member 0] connect [[$leaf findITerm Y] getNet]
-  }
-  lappend branches [$leaf findITerm A] $x $y
 }
 
 dict for {key members} [group_by $branches [expr {80 * $dbu}]] {
