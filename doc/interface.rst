@@ -159,8 +159,9 @@ load-start among them cancels the rise, as ``fab_rst_n`` does. A ring reset
 does not cancel it. An enable that comes later raises
 ``route_en`` in the next cycle. No configuration bit changes while
 ``route_en`` is high. The bench's configuration monitor fails any run in which
-one does, and its ``enable_after_frame`` run queues the enable right behind the
-last frame.
+one does. Its ``enable_after_frame`` run queues the enable right behind the
+last frame, and its ``ring_reset_enable`` run adds a ring reset after each
+edge around the take.
 
 *clear-flags.* Clears every checker flag in the next cycle, unless a checker
 sees a difference in that cycle, in which case its flag stays set.

@@ -1,7 +1,7 @@
 BENCH_DIR    := build/bench
 BENCH_JOBS   ?= 3
 BENCH_PERIOD ?= 1.111
-BENCH_RUNS   := passthrough virus shift reset_fab reset_ring ring functions sweep sweep_second enable_after_frame capture reset_clocks wilton
+BENCH_RUNS   := passthrough virus shift reset_fab reset_ring ring functions sweep sweep_second enable_after_frame capture reset_clocks ring_reset_enable wilton
 
 BENCH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/efpga_top.json'))['files']))")
 BENCH_FILES  := tb/models/asap7_cells.v $(BENCH_RTL) tb/efpga_tb.sv

@@ -1111,6 +1111,111 @@ module efpga_tb;
     reset_with_slow_fab_clk();
   endtask
 
+  // RING RESET AROUND A HELD ENABLE
+  // Edge X is the fab_clk edge at which the frame engine takes the top's last frame, counted from
+  // the restart of fab_clk. Where the configuration monitor is built, X is the edge after the one at
+  // which the engine first sees a command in the FIFO, so the run follows a change of latency. The
+  // sign-off bench cannot look inside the design and takes X from the command latency instead,
+  // which with fab_clk stopped is the third edge after the restart.
+  localparam int FRAME_TAKEN_EDGE = 3;
+  localparam int HELD_ENABLE_EDGES = 4;      // route_en rises at X + 4
+  localparam real RING_RESET_NS = 12.0;
+  localparam int WATCH_EDGES = 40;
+
+  int restart_edges = -1;                    // fab_clk edges since the restart, -1 when not counting
+  int route_en_rose_at = -1;
+  bit route_en_fell = 0;
+
+  always @(posedge fab_clk) if (restart_edges >= 0) restart_edges++;
+
+  always @(negedge fab_clk) begin
+    if (restart_edges >= 0 && route_en_rose_at < 0 && soc_cfg_done === 1'b1) route_en_rose_at = restart_edges;
+    if (restart_edges >= 0 && route_en_rose_at >= 0 && soc_cfg_done !== 1'b1) route_en_fell = 1;
+  end
+
+  function automatic string from_frame(input int offset);
+    if (offset == 0) return "X";
+    return offset < 0 ? $sformatf("X%0d", offset) : $sformatf("X+%0d", offset);
+  endfunction
+
+  // A ring reset alone, asserted just after edge X + offset and held for 12 ns. From X + 1 on the
+  // enable is in the command register and must still raise route_en at X + 4. Before that it is
+  // still in the FIFO, which the reset empties, so the load is aborted and route_en stays low.
+  task automatic ring_reset_case(input int top_frames, input int offset);
+    string when;
+    int taken_at = -1;
+    when = $sformatf("ring reset after edge %s", from_frame(offset));
+
+    // top's lanes loaded but for the last frame
+    power_on();
+    load(0, top_frames);
+    ring_idle(SETTLE);
+
+    // last frame and enable queued with fab_clk stopped
+    @(negedge fab_clk) fab_running = 0;
+    send_until_acked(load_stream[top_frames][39:32], load_stream[top_frames][31:0]);
+    command(OP_ENABLE);
+    ring_idle(2);
+    route_en_rose_at = -1;
+    route_en_fell = 0;
+    restart_edges = 0;
+    fab_running = 1;
+
+    // find X and reach edge X + offset
+    while (taken_at < 0 || restart_edges < taken_at + offset) begin
+      @(posedge fab_clk);
+      #0.1;
+`ifdef CONFIGURATION_MONITOR
+      if (taken_at < 0 && dut.u_config_controller.fifo_valid === 1'b1) taken_at = restart_edges + 1;
+      if (offset >= 1 && taken_at >= 0 && restart_edges == taken_at + 1 && dut.cfg_shift[8] !== 1'b1)
+        error($sformatf("%s: cfg_shift[8] not high at X+1 (edge %0d after the restart)", when, restart_edges));
+`else
+      taken_at = FRAME_TAKEN_EDGE;
+`endif
+    end
+
+    // ring reset alone
+    ring_rst_n = 0;
+    ring_quiet = 1;
+    #(RING_RESET_NS) ring_rst_n = 1;
+    while (restart_edges < taken_at + WATCH_EDGES) @(negedge fab_clk);
+    $display("- %s (X is edge %0d after the restart): route_en rose at %s", when, taken_at,
+             route_en_rose_at < 0 ? "no edge" : from_frame(route_en_rose_at - taken_at));
+
+    // held enable survives, or the emptied FIFO aborts the load
+    if (offset >= 1) begin
+      if (route_en_rose_at < 0)
+        error($sformatf("%s: route_en never rose, the held enable was lost", when));
+      else if (route_en_rose_at - taken_at < HELD_ENABLE_EDGES)
+        error($sformatf("%s: route_en rose at %s, before the lanes took the last frame", when,
+                        from_frame(route_en_rose_at - taken_at)));
+      else if (route_en_rose_at - taken_at > HELD_ENABLE_EDGES)
+        error($sformatf("%s: route_en rose at %s, the held enable raises it at X+4", when,
+                        from_frame(route_en_rose_at - taken_at)));
+      if (route_en_fell) error($sformatf("%s: route_en fell", when));
+      expect_status(status_bits(1, 0, 0, 1, 0), when);
+    end else begin
+      if (route_en_rose_at >= 0)
+        error($sformatf("%s: route_en rose at %s although the enable was still in the FIFO", when,
+                        from_frame(route_en_rose_at - taken_at)));
+      expect_status(status_bits(0, 0, 1, 0, 0), when);
+    end
+    restart_edges = -1;
+  endtask
+
+  // The tiles are loaded once and keep their configuration, so that route_en only ever closes
+  // loop-free routes. Each case then reloads the top's lanes from a power-on.
+  task automatic run_ring_reset_enable();
+    int top_frames;
+    read_vectors("passthrough");
+    top_frames = load_start_index(1) - 1;
+    if (load_stream[0] !== {header(OP_LOAD_START), 32'h100})
+      error("passthrough load does not begin with the top's load-start");
+    load(0, packets);
+    enable_and_wait();
+    for (int offset = -1; offset <= 4; offset++) ring_reset_case(top_frames, offset);
+  endtask
+
 `ifdef SWITCH_BLOCK_PROBE
   // SWITCH BLOCK PROBE
   // Two switch blocks of tile 0 with real neighbours on every side, loaded through the ring with
@@ -1265,6 +1370,7 @@ module efpga_tb;
       "enable_after_frame": run_enable_after_frame();
       "capture":     run_capture();
       "reset_clocks": run_reset_clocks();
+      "ring_reset_enable": run_ring_reset_enable();
 `ifdef SWITCH_BLOCK_PROBE
       "wilton":      run_wilton();
 `else

@@ -155,9 +155,11 @@ analysis in every mode and declared false in the flow. The rule behind the
 multicycle is stated in the integration notes' Scan section, and the bench
 asserts it in every run (commit 9699567).
 
-The bench has 13 runs (`make bench`), all passing on this RTL; the top's
-sign-off list has 12 of them (not `wilton`, which reaches inside the
-design), the tile's 10. `make bench-fault-case` places four faults that
+The bench has 14 runs (`make bench`, in CI), all passing on this RTL; the
+top's sign-off list keeps 12 of them, the plan's limit (not `wilton`, which
+reaches inside the design, nor `ring_reset_enable`, which finds the frame's
+take inside the design where the configuration monitor is built), the
+tile's 10. `make bench-fault-case` places four faults that
 sign-off's mutants had left alive and sees the bench fail on each.
 
 ## Open items
