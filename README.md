@@ -155,8 +155,19 @@ analysis in every mode and declared false in the flow. The rule behind the
 multicycle is stated in the integration notes' Scan section, and the bench
 asserts it in every run (commit 9699567).
 
+One more change followed for a failing case:
+
+- The frame engine's lane drain (commit 7ff0cb7). Reason: an enable taken
+  at the edge after the last frame and held for the lanes raised
+  `route_en` one edge early, at the lanes' last shift, when a ring reset
+  came at the next edge, because the command reset cleared the drain count
+  while the pending enable and `route_en` kept running. The count now
+  starts only outside the command reset and clears only on the fab reset.
+  The bench run `ring_reset_enable` fails on the earlier RTL (2 errors) and
+  passes now.
+
 The bench has 14 runs (`make bench`, in CI), all passing on this RTL; the
-top's sign-off list keeps 12 of them, the plan's limit (not `wilton`, which
+top's sign-off list keeps 12 of them (not `wilton`, which
 reaches inside the design, nor `ring_reset_enable`, which finds the frame's
 take inside the design where the configuration monitor is built), the
 tile's 10. `make bench-fault-case` places four faults that
