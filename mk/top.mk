@@ -114,9 +114,14 @@ TOP20_ECO_SETTINGS = ECO_SDC=constraints/efpga_top/eco.sdc ECO_HOLD_BUFFERS=12 E
 	ECO_MOVE_PATTERN=wire1179 ECO_MOVE_DISTANCE=60
 # Since top-23 every endpoint under 5 ps of hold slack gets buffers, each in
 # front of the pin on its path with the most setup slack, as at the tile;
-# top-22's ECO (commit bf547bd) took only endpoints below 0.
+# top-22's ECO (commit bf547bd) took only endpoints below 0. Top-23's routed
+# base reached the 320 ps slew limit at 13 lane clock gates' test enables
+# (351 ps at SS, behind one repeater of test_mode) and loaded one tile's
+# trk_out with 10.29 fF against its 10 fF, where global route had shown no
+# pin over, so the ECO repairs slew and capacitance at no margin first.
 TOP_ECO_SETTINGS = ECO_SDC=constraints/efpga_top/eco.sdc ECO_HOLD_BUFFERS=12 ECO_HOLD_SETUP_KEEP=20 ECO_ROUTE_PASSES=2 \
-	ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=12 ECO_HOLD_FIND=5 ECO_HOLD_AT_PATH=1
+	ECO_VT_SWAP=1 ECO_VT_SHARE=25 ECO_MARKERS_ALLOWED=12 ECO_HOLD_FIND=5 ECO_HOLD_AT_PATH=1 \
+	ECO_DESIGN_REPAIR=1 ECO_SLEW_MARGIN=0
 TOP_CLEAR_SETTINGS = ECO_CLEAR_MARKED=1 ECO_CLEAR_INPUT=$(abspath $(TOP_VARIANTS))/eco/6_0_eco.odb
 
 # The ECO reruns when its scripts, constraints or settings change in

@@ -1,4 +1,5 @@
 name,figure,value
+efpga_tile-shift,power_mw,7.58233
 efpga_tile-virus,bench_passthrough_bits_per_cycle,128
 efpga_tile-virus,bench_passthrough_end_ns,5950.52
 efpga_tile-virus,bench_passthrough_start_ns,5302.8
