@@ -104,8 +104,8 @@ change at the port, phase ``k`` must not rise again for 2.5 + 1.25 ``k`` ns.
 Phases 1 to 3 must have last risen at least 5 - 1.25 ``k`` ns before the
 change, and phase 0 no later than the change.
 
-The final layout (top-22) needs less than the rule. ``scan_en`` must be settled at
-the port 2.17 ns before the first scan clock edge after a change (phase 0's;
+The final layout (top-23) needs less than the rule. ``scan_en`` must be settled at
+the port 2.27 ns before the first scan clock edge after a change (phase 0's;
 the far tiles' scan enables set it), and it needs no time after the last
-edge before a change, since the hold checks would allow the change 87 ps
+edge before a change, since the hold checks would allow the change 6 ps
 before that edge. ``make top-scan-enable-settle`` gives these figures.

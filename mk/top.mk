@@ -172,6 +172,24 @@ top-eco-repair-report:
 
 .PHONY: top-eco-repair top-eco-repair-report
 
+# REPAIR WITH MARGIN (a try, not in the top's flow)
+# Top-23's ECO repaired slew and capacitance at no margin on its own
+# extraction, and sign-off still found five lane clock gates' test enables
+# 4.3 ps over 320 ps at SS and one tile output at 10.29 fF at FF. This
+# variant repairs with a tenth of each limit in hand, in a folder of its
+# own, and clears, reports and merges as the ECO does.
+TOP_MARGIN_SETTINGS = $(subst ECO_SLEW_MARGIN=0,ECO_SLEW_MARGIN=10,$(TOP_ECO_SETTINGS))
+
+top-eco-margin:
+	mkdir -p $(TOP_VARIANTS)/eco_margin
+	$(call top_orfs_variant,eco_margin) $(TOP_MARGIN_SETTINGS) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(TOP_VARIANTS)/eco_margin/6_1_fill.odb $(TOP_VARIANTS)/eco_margin/6_0_eco.odb
+	$(call top_orfs_variant,eco_margin) ECO_CLEAR_MARKED=1 ECO_CLEAR_INPUT=$(abspath $(TOP_VARIANTS))/eco_margin/6_0_eco.odb \
+	  run RUN_SCRIPT=flow/common/eco_clear.tcl RUN_LOG_NAME_STEM=6_0_eco_clear
+	$(call top_orfs_variant,eco_margin) do-6_report do-gds
+
+.PHONY: top-eco-margin
+
 # ROUTED PICTURE
 doc/top_routed.png: $(TOP_FINAL)/6_final.gds flow/efpga_top/placement_picture.py
 	PICTURE_ODB=$(TOP_FINAL)/6_final.odb PICTURE_PNG=$@ openroad -python -no_splash -exit flow/efpga_top/placement_picture.py

@@ -44,7 +44,7 @@ tile-16,tile,sign-off on the ECO database,-142.1,-23600,6.3,0,0,4247.2,,3b6cf45
 top-14,top,detailed route and GDS (7 passes),,,,0,0,,,3b6cf45
 top-14,top,sign-off on the routed database,-12.6,-22.4,-6.6,0,0,3338.4,24562,3b6cf45
 top-14,top,ECO on the routed database (route not clean: 749 markers; failed),6.9,,0.2,,749,,,uncommitted
-top-15,top,clock tree (repair with slew, setup and hold margins; balance chains at their registers),41.0,0,20.0,,,,,uncommitted
+top-15,top,"clock tree (repair with slew, setup and hold margins; balance chains at their registers)",41.0,0,20.0,,,,,uncommitted
 top-15,top,global route,,,,0,,,,uncommitted
 top-15,top,detailed route and GDS (7 passes),,,,0,0,,,uncommitted
 top-15,top,sign-off on the routed database (tile-16 views; no DRC run),-43.4,-74.5,-2.8,0,,3610,,uncommitted
@@ -93,7 +93,7 @@ top-19,top,DRC and LVS on the ECO database (DRC passes; LVS fails on the 2 short
 top-20,top,ECO first try (ring ports against scan_clk_3; wire1179 moved; 7 shorts on its nets with 4 allowed; stopped),,,,,693,,,c9626e1
 top-20,top,ECO second try (12 allowed) and clearing stage on its own 7 nets (11 markers left on them; stopped),11.3,0,1.1,,697,,25328,c62f823
 top-20,top,clearing stage on both nets of each marker (14 nets; 0 markers left on them),11.3,0,1.1,,686,,25320,f7cde8e
-top-20,top,sign-off on the ECO database (routing, slack, electrical, DRC, LVS, power and IR pass; gatesim fails from random starts; levels open),15.6,,1.1,0,0,3462.2,25320,f7cde8e
+top-20,top,"sign-off on the ECO database (routing, slack, electrical, DRC, LVS, power and IR pass; gatesim fails from random starts; levels open)",15.6,,1.1,0,0,3462.2,25320,f7cde8e
 tile-24,tile,ECO run again with the flow of f7cde8e (final database identical); power and IR pass; cluster path passes,-15.8,-190,6.3,0,0,4285.7,31320,f7cde8e
 top-20,top,ECO stage run again with the committed script (variant ecocheck; database identical in its SHA-256; 7 markers on its nets as before),11.3,0,1.1,,693,,25328,f7cde8e
 tile-25,tile,a try on tile-24's ECO database: 13 copies of the x1 cells on failing paths (make tile-eco-clone; 6 markers on its nets; not used),-24.1,-225,6.3,,832,,,ddcbcb4
@@ -108,3 +108,6 @@ tile-26,tile,ECO (6 hold cells; 1550 cells to SLVT; no marker on its nets); whol
 top-22,top,first base on the new RTL and tile-26's views (scan_en on the placement-repair chain; judged at global route: u_tile_7/scan_en -171.5 ps; detailed route stopped),-171.5,-612,-4.9,0,,,,056f83d
 top-22,top,base with the scan enable tree (build folder efpga_top_trunk; global route worst setup +0.14 ps; detailed route 0 violations); sign-off main group: setup +16.7 ps; hold -5.4 ps; port skew 62.7 ps; 14 pins over the slew limit,16.7,0,-5.4,0,0,3473.3,,3fdbc5d
 top-22,top,ECO on the routed base (2 hold endpoints and 4 cells; no pin access at two lane scan enables on scan enable tree nets; 18 markers on its nets against 12 allowed; stopped before the clearing stage; not used),,,,,18,,,3fdbc5d
+tile-27,tile,ECO on tile-26's routed base (61 hold cells at the pins with the most setup slack; endpoints under 5 ps; 1550 cells to SLVT; 5 markers cleared); sign-off groups: setup -8.2 ps; hold +3.0 ps,-8.2,-106,3.0,,0,4318.7,31766,1097068
+top-23,top,base on the frame engine's drain (build folder efpga_top_t23; scan enable leaves of 24; global route worst setup -1.8 ps and hold -6.5 ps; detailed route 0 violations); sign-off main group: setup +22.8 ps; hold -22.2 ps; port skew 44.4 ps; 13 pins over the slew limit and 1 over the capacitance limit,22.8,0,-22.2,0,0,3463.6,,1097068
+top-23,top,ECO (repair_design at no margin with 2 buffers; 31 hold cells; 1 marker cleared); sign-off: setup +22.6 ps; hold +5.1 ps; 5 pins over the slew limit (up to 324.3 ps); 1 over the capacitance limit (10.29 fF),22.6,0,5.1,,0,3466.1,25381,2b76a63

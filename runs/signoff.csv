@@ -23,6 +23,7 @@ efpga_tile-virus,setup_slack_ns,-0.008225
 efpga_tile-virus,synth_cells,29239
 efpga_tile-virus,timed_endpoints,53357
 efpga_tile-virus,wire_length_um,121997
+efpga_top-shift,power_mw,65.8986
 efpga_top-virus,bench_passthrough_bits_per_cycle,128
 efpga_top-virus,bench_passthrough_end_ns,5950.52
 efpga_top-virus,bench_passthrough_start_ns,5302.8
@@ -39,7 +40,7 @@ efpga_top-virus,exceptions,16
 efpga_top-virus,hold_slack_ns,0.001084
 efpga_top-virus,max_delays_ns,1.711
 efpga_top-virus,period_ns,1.111
-efpga_top-virus,power_mw,100.216
+efpga_top-virus,power_mw,100.133
 efpga_top-virus,setup_slack_ns,0.015574
 efpga_top-virus,synth_cells,20846
 efpga_top-virus,timed_endpoints,37886

@@ -84,6 +84,12 @@ Groups on the ECO database (25 December, from 17:27):
    --only drc,lvs -j 2 (tile27_drc_lvs)
    PASS lvs (7 of 7), drc (3 of 3, the deck on 36 of 88 windows)
 
-Not run on tile-27: gate simulation of its final netlist (tile-26's passed
-20 of 20; the ECO added 61 buffers and no logic), and the bench, coverage
-and mutants, whose RTL is tile-26's.
+   --only gatesim -j 3 (tile27_gatesim)
+   PASS gatesim (20 of 20, both netlists, 7,186 s)
+
+Not run on tile-27: the bench, coverage and mutants, whose RTL is
+tile-26's (tile26_ci), and a whole run.
+
+The worst paths, the IR figures and the scan check are cut into
+``runs/tile-27-reports.txt`` by ``scripts/report_excerpts.sh`` (its
+congestion table is tile-26's global route, which tile-27 shares).

@@ -13,53 +13,60 @@ staggered shift phases.
 
 ![Routed tile](doc/tile_routed.png)
 
-The routed tile (tile-26's routed base, its regions by cluster, `make
-tile-routed-picture`) is above. The routed top in `doc/top_routed.png` is
-top-20's, the layout before the changes of 25 December.
+The routed tile (tile-26's routed base, which tile-27's ECO starts from,
+its regions by cluster, `make tile-routed-picture`) is above. The routed top
+in `doc/top_routed.png` is top-23's final database, its ECO.
 
-**Status: not signed off.** The RTL is frozen at commit 58cea05, with five
-later changes, each with its reason (see RTL freeze); the last two, the
-command FIFO's reset crossing and the switch blocks' Wilton turns, came on
-25 December with `scan_en` timed from its port. Both levels were built
-again from a clean build folder on that RTL (commit 056f83d) and those
-constraints, each from the RTL through scan, clock trees and routing to a
-GDS. The tile's final database is an ECO on its routed database; the top's
-is its routed base, since its ECO stopped:
+**Status: not signed off.** The RTL is frozen at commit 58cea05, with six
+later changes, each with its reason (see RTL freeze). The last, the frame
+engine's lane drain, came on 25 December (commit 7ff0cb7) and touches the
+top alone, so the tile keeps tile-26's routed base and has a new ECO, and
+the top was built again from its RTL through scan, clock trees and routing
+to a GDS. Both final databases are ECOs on their routed databases:
 
-- Tile-26 (`runs/tile-26.rst`): `make tile-final`, `make tile-views`,
-  `make tile-eco tile-eco-views`, with the flow of commit bf547bd. The ECO
-  adds 6 hold buffers and moves 1,550 cells on failing paths to SLVT; its
-  clearing stage found no marker on its nets.
-- Top-22 (`runs/top-22.rst`): placed and routed on tile-26's routed base
-  views (`TILE_VIEWS=build/flow/efpga_tile/views`) with the scan enable
-  tree of commit 3fdbc5d, in the build folder `build/flow/efpga_top_trunk`
-  (`TOP_WORK`), and merged with the ECO tile's layout (`TILE_GDS`). Its
-  ECO stopped on routing markers, so the routed base is the final top, and
-  sign-off reads it with `-D top_variant=base` and the ECO tile's views and
-  layout (the defaults of `signoff/efpga_top.toml`).
+- Tile-27 (`runs/tile-27.rst`): `make tile-eco tile-eco-views` with the
+  flow of commit 1097068, on tile-26's routed base (`make tile-final` and
+  `make tile-views` at commit bf547bd, `runs/tile-26.rst`). The ECO adds 61
+  hold buffers, each at the pin with the most setup slack on its path, and
+  moves 1,550 cells on failing paths to SLVT; its clearing stage left no
+  marker on its nets.
+- Top-23 (`runs/top-23.rst`): placed and routed with the flow of commit
+  1097068 on tile-26's routed base views
+  (`TILE_VIEWS=build/flow/efpga_tile/views`) in the build folder
+  `build/flow/efpga_top_t23` (`TOP_WORK`), and merged with tile-27's layout
+  (`TILE_GDS`). Its ECO (`make top-eco`, the settings of commit 2b76a63)
+  repaired slew and capacitance, added 31 hold buffers and completed with
+  no marker on its nets. Sign-off reads it with the defaults of
+  `signoff/efpga_top.toml` (the ECO, tile-27's views and layout).
 
-Figures from tile-24 and top-20, the layouts of the RTL before these
-changes, are kept in their run records and in `runs/signoff.csv`; they do
-not describe the current RTL.
+Figures from tile-26, top-22 and earlier layouts are kept in their run
+records; they do not describe the current design.
 
 ## Sign-off
 
-| check | tile (tile-26) | top (top-22) |
+| check | tile (tile-27) | top (top-23) |
 |---|---|---|
-| lock, size, structure, placement, parasitics, corners, grid, crossings, electrical, routing, equivalence, rtl, LVS | PASS (whole run tile26_whole) | PASS on top-22's routed base (top22_base_main; crossings 11 of 11 with the FIFO's new reset synchronizer); LVS PASS (top22_base_drc_lvs, 315 s); electrical FAIL: 14 pins of the top's own lanes over the 320 ps slew limit by at most 8 ps (a lane clock gate's enable, 12 scan enables at the leaves of the scan enable tree), and no tile pin over its limits (top-20: 66 input pins up to 849 ps, 53 output pins up to 27.5 fF) |
-| slack | FAIL: setup -8.2 ps in func and config at SS (44 of 13,272 endpoints, TNS -0.107 ns; the spine-in bound from `trk_in[28]` into a switch-block cut gate), open on its row; hold -1.8 ps in func and config at FF (2 of 10,704 endpoints, a lane flop into a flop bank), a new row | FAIL: setup +16.7 ps, met in every mode and corner, `scan_en` included (phase 0's far tiles +325.7 ps at SS); hold -5.4 ps in shift and capture at FF (2 endpoints, `u_tile_6/scan_out[0]` into a lane flop's scan input) and -0.6 ps in func and config at FF (1 endpoint). The ECO that mends them (4 cells) stopped on 18 routing markers (`runs/top-22.rst`), so the routed base is the final database |
-| sdc, exceptions, constrained, macros | sdc and exceptions PASS; constrained open on its `tool:` rows (1,168 and 891 loop arcs); no macro | PASS |
-| clocks | PASS | FAIL: fab_clk port skew 62.7 ps at SS against 55.6 ps (10 of 279 port registers; top-20: 34.5 ps), a new row |
-| design, bench | PASS (bench 17 of 17 items) | PASS (bench 20 of 20, top26_ci) |
-| coverage, mutants | PASS on the committed bench (tile26_ci): coverage 3 of 3; mutants 29 of 30 and 20 of 20 (survivor 18, as before) | PASS: coverage 3 of 3; mutants 30 of 30 and 20 of 20 (top26_ci, bench before the scan_en monitor) |
-| DRC, power, IR, gatesim | power PASS (10.90 mW at TT on the virus run, summed from the run's instance table) and IR PASS (0.22% VDD, 0.26% VSS against 0.6%); DRC PASS (3 of 3, the deck on 36 of 88 windows); gatesim PASS (20 of 20) | LVS PASS (top22_base_drc_lvs, 315 s); power and IR PASS with the virus workload: 100.9 mW at TT, IR 0.590% VDD and 0.606% VSS against 1.8% (top22_base_power; each tile counted at tile-24's 10.987 mW, the figure in `signoff/power/efpga_top-virus.toml`); DRC PASS (top22_base_drc_lvs, 3 of 3, 4,222 s); gatesim not run on top-22 |
-| levels | not applicable | OPEN: the tile's whole run does not read PASS |
+| lock, size, structure, placement, parasitics, corners, grid, crossings, routing, equivalence, rtl, LVS | PASS (tile27_main, tile27_drc_lvs) | PASS (top23_main; crossings 11 of 11; LVS in top23_drc_lvs) |
+| electrical | PASS | FAIL: 5 lane clock gates' test enables up to 324.3 ps at SS against 320 ps (TT and FF pass), and one tile output (`u_tile_4/trk_out[39]`) loaded with 10.29 fF at FF against 10 fF; the routed base had 13 pins up to 351 ps |
+| slack | FAIL: setup -8.2 ps in func and config at SS (44 of 13,272 endpoints, TNS -0.106 ns; the spine-in bound from `trk_in[28]` into a switch-block cut gate), open on its row; hold met in every mode and corner (+3.0 ps in func and config at FF, +5.5 ps in shift and capture at FF) | PASS: setup +31.0 ps in func and config and +22.6 ps in shift and capture at SS, `scan_en` included; hold +5.1 ps at FF in every mode |
+| sdc, exceptions, constrained, macros | sdc and exceptions PASS (every exception matches a timed path); constrained open on its `tool:` rows (1,168 and 891 loop arcs); no macro | PASS |
+| clocks | PASS | PASS: fab_clk port skew 44.4 ps at SS, 26.7 ps at TT, 29.3 ps at FF, against 55.6 ps |
+| design, bench | PASS (bench 17 of 17, tile26_ci, the tile's RTL of now) | PASS (bench 20 of 20, top27_ci) |
+| coverage, mutants | PASS (tile26_ci): coverage 3 of 3; mutants 29 of 30 and 20 of 20 (survivor 18) | PASS (top27_ci): lines 202 of 202, branches 105 of 105; mutants 30 of 30 and 20 of 20 |
+| power and IR, virus workload at 900 MHz | PASS: 10.904 mW at TT; IR 0.222% VDD, 0.261% VSS against 0.6% (tile27_power) | PASS: 100.1 mW at TT; IR 0.585% VDD, 0.602% VSS against 1.8% (top23_power; each tile at tile-27's 10.904 mW) |
+| power and IR, shift workload at 200 MHz | PASS: 7.582 mW at TT; IR 0.100% VDD, 0.124% VSS against 0.6% (tile27_shift) | PASS: 65.9 mW at TT; IR 0.400% VDD, 0.414% VSS against 1.8% (top23_shift; each tile at tile-27's 7.582 mW) |
+| DRC | PASS (3 of 3, the deck on 36 of 88 windows, tile27_drc_lvs) | PASS (3 of 3, the deck on 200 of 1,000 windows, top23_drc_lvs, 3,867 s) |
+| gatesim | PASS (20 of 20, tile27_gatesim, 7,186 s at -j 3) | not run on top-23 (rows `efpga_top:gatesim:*`) |
+| levels | not applicable | OPEN: the tile has no whole run that reads PASS |
 
-The tile's whole run (`signoff run signoff/efpga_tile.toml -j 3 --record`,
-build/signoff/tile26_whole, from 11:06 on 25 December) started while the
-bench's scan_en monitor was being added to the working tree, so its bench,
-coverage and mutants record no committed bench. It reads SIGNOFF FAIL: 24 checks pass (gatesim 20 of 20 and mutants with survivor 18 among them), slack fails and constrained is open on its tool rows; its 23 figures are in `runs/signoff.csv`.
-The top's groups ran on top-22's final database: `--only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels -j 3` (top22_base_main), `--only drc,lvs -j 2` (top22_base_drc_lvs) and `--only power,ir -j 3` (top22_base_power), each with `-D top_variant=base`; the top's bench, coverage and mutants ran on the RTL (top26_ci, `--only lock,design,bench,coverage,mutants -j 2`).
+Both levels were signed off in groups on their final databases on 25
+December: `--only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels -j 3`
+(tile27_main, top23_main), `--only drc,lvs -j 2`, `--only power,ir` with
+each workload (`-D workload=shift`, recorded with `--record` in
+`runs/signoff.csv`), and the tile's `--only gatesim -j 3` (tile27_gatesim). The bench,
+coverage and mutants ran on the RTL (`--only lock,design,bench,coverage,mutants`;
+tile26_ci, whose tile RTL is unchanged, and top27_ci). No whole run was
+made on tile-27 or top-23.
 
 ## Targets
 
@@ -67,23 +74,23 @@ The top's groups ran on top-22's final database: `--only lock,size,equiv,rtl,str
 |---|---|---|---|
 | pass-through throughput | 128 bits a cycle | 128 | bench `passthrough` |
 | SoC input to the far cluster flop of a row-0 tile | at most 4 cycles | 3 | bench `functions` |
-| switch-block hop, track to track, SS | at most 100 ps | 84.7 ps on the final tile (`scripts/segments.tcl`; tile-24: 88.4) | tile-26 |
-| one cycle, cluster flop through crossbar and one cone to the flop bank | met | +487.7 ps at SS on the final tile, all 48 cluster and cone rows, worst path 564.1 ps (`make cluster-path`; tile-24: +500.5 ps) | tile-26 |
-| setup and hold, four modes, SS and FF | met | tile: setup -8.2 ps (func, config), hold -1.8 ps (func, config at FF); top: setup +16.7 ps, hold -5.4 ps (shift, capture at FF) and -0.6 ps (func, config at FF) (see the sign-off table) | tile-26, top-22 |
+| switch-block hop, track to track, SS | at most 100 ps | 84.7 ps on the final tile (`scripts/segments.tcl`) | tile-27 |
+| one cycle, cluster flop through crossbar and one cone to the flop bank | met | +487.7 ps at SS on the final tile, all 48 cluster and cone rows, worst path 564.1 ps (`make cluster-path`) | tile-27 |
+| setup and hold, four modes, SS and FF | met | tile: setup -8.2 ps (func, config), hold met (+3.0 ps); top: setup +22.6 ps, hold +5.1 ps (see the sign-off table) | tile-27, top-23 |
 | clusters per tile | 9 to 15, whole rows of three | 12 | tile-01 |
-| tile cells | about 25,000 | 31,711 in the final database (fill, decap and taps aside; physical targets) | tile-26 |
-| top cells of its own | about 13,000 | 20,842 synthesized (sign-off's count); 25,406 in the final database (fill, decap, taps and the tiles aside; 1,896 of them hold buffers) | top-22 |
-| tile outline | 3:2 at 52% | 73.224 x 108.810 um, 51.9% at start (tile-12), 57.4% in the final database | tile-26 |
+| tile cells | about 25,000 | 31,766 in the final database (fill, decap and taps aside; physical targets) | tile-27 |
+| top cells of its own | about 13,000 | 20,851 synthesized (sign-off's count); 25,381 in the final database (fill, decap, taps and the tiles aside; 1,710 of them hold buffers) | top-23 |
+| tile outline | 3:2 at 52% | 73.224 x 108.810 um, 51.9% at start (tile-12), 57.4% in the final database | tile-27 |
 | top die | | 196.182 x 493.830 um | top-07 |
 | channels between tiles | at most 10 um | 3.510 um | top-07 |
-| SLVT share | at most 28% of cells | 15.4% of the final tile (4,869 of 31,711, after the ECO's swaps); top 1.4% (366 of 25,406) | tile-26, top-22 |
-| hold buffers | under 8% of cell area | tile 1.81% (1,071 buffers with the ECO's own, 78.1 of 4,314.7 um2); top 5.57% (1,896 cells, 193.4 of 3,473.3 um2) | tile-26, top-22 |
-| static IR drop | 3% per rail, shared between the levels | tile (share 0.6%, virus): 0.22% VDD, 0.26% VSS; top (share 1.8%, virus, each tile at tile-24's power): 0.590% VDD, 0.606% VSS | tile-26, top-22 |
-| scan chains | 16, balanced within 5% | tile chains 2,634 and 2,635 flops with six lockup latches (scan check PASS); top chains 2,895 to 2,898 (0.10%), scan check PASS | tile-26, top-22 |
-| flops per phase in a tile | within 1% | 1,312 / 1,323 / 1,317 / 1,317 (scan check) | tile-26 |
-| coverage | 90% of lines and branches | top PASS (top26_ci, RTL of commit 056f83d); tile PASS (tile26_ci) | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 | top 30/30 and 20/20 (top26_ci; one of them caught by hanging the bench); tile 29/30 and 20/20 (tile26_ci) | sign-off mutants |
-| shift simulation through every chain | passes on the final netlist | not run on top-22 (top-20: PASS, all 16 chains, `scripts/shift_sim.sh`) | top-20 |
+| SLVT share | at most 28% of cells | 15.3% of the final tile (4,869 of 31,766, after the ECO's swaps); top 1.4% (367 of 25,381) | tile-27, top-23 |
+| hold buffers | under 8% of cell area | tile 1.90% (1,126 buffers with the ECO's own, 82.1 of 4,318.7 um2); top 5.01% (1,710 cells, 173.6 of 3,466.1 um2) | tile-27, top-23 |
+| static IR drop | 3% per rail, shared between the levels | tile (share 0.6%): virus 0.222% VDD, 0.261% VSS; shift 0.100% VDD, 0.124% VSS. Top (share 1.8%, each tile at tile-27's power on the same workload): virus 0.585% VDD, 0.602% VSS; shift 0.400% VDD, 0.414% VSS | tile-27, top-23 |
+| scan chains | 16, balanced within 5% | tile chains 2,634 and 2,635 flops with six lockup latches (scan check PASS); top chains 2,895 to 2,898 (0.10%), scan check PASS | tile-27, top-23 |
+| flops per phase in a tile | within 1% | 1,312 / 1,323 / 1,317 / 1,317 (scan check) | tile-27 |
+| coverage | 90% of lines and branches | top PASS (top27_ci, RTL of commit 7ff0cb7); tile PASS (tile26_ci) | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 | top 30/30 and 20/20 (top27_ci); tile 29/30 and 20/20 (tile26_ci) | sign-off mutants |
+| shift simulation through every chain | passes on the final netlist | PASS: 2,098 bits over 3,026 cycles through the 16 chains, 0 errors (`scripts/shift_sim.sh` on the top's and the tile's final netlists) | top-23, tile-27 |
 
 ## RTL freeze
 
@@ -177,67 +184,49 @@ sign-off's mutants had left alive and sees the bench fail on each.
 
 Each stands in `signoff/pending` with its figure.
 
-- **Top hold and the top's ECO** (slack rows of the top): top-22's routed
-  base misses hold by 5.4 ps in shift and capture at FF (`u_tile_6/scan_out[0]`
-  into a lane flop's scan input) and by 0.6 ps in func and config at FF.
-  Its ECO mends both with four cells, but the router found no access to
-  two lane scan enables on nets of the scan enable tree, routed those nets
-  again from the start, and left 18 markers on the nets it routed against
-  the 12 it allows, so it stopped before its clearing stage
-  (`runs/top-22.rst`) and `make top-eco` fails on this layout. The routed
-  base is the final top.
-- **Top port skew** (row `efpga_top:clocks:port_skew/*`): fab_clk reaches
-  the top's port registers up to 62.7 ps from their mean at SS (55.6 ps
-  allowed; top-20: 34.5 ps). The scan enable tree is built ahead of the
-  clock tree and moves the placement it is balanced on; the balance was not
-  tuned again.
-- **Top slew** (row `efpga_top:electrical:slew/*`): no tile pin is over its
-  limits any more, since top-22 was placed and routed on views with pin
-  limits (top-20: 66 input pins up to 849 ps, 53 output pins up to 27.5
-  fF). 14 pins of the top's own lanes are over 320 ps by at most 8 ps: one
-  lane clock gate's enable, as on top-19, and 12 scan enables at leaves of
-  the scan enable tree, whose 38 leaf buffers took about 110 scan enables
-  each before repair split them.
-- **Tile timing** (rows `tile_setup`, `efpga_tile:slack:setup/*`,
-  `efpga_tile:slack:hold/*`): tile-26 misses setup by 8.2 ps in func and
-  config at SS (44 of 13,272 endpoints; the worst is now the spine-in bound
-  from `trk_in[28]` into a switch-block cut gate, where tile-24's -15.8 ps
-  was a capture segment), and hold by 1.8 ps in func and config at FF (2
-  endpoints, a lane flop into a flop bank), which its ECO, repairing only
-  endpoints below 0 under its own extraction, did not see. Seven tries at
-  the capture segments are recorded in the setup row.
-- **scan_en**: timed in capture at both levels from this pass on, and met:
-  the tile's port reaches its farthest scan enable 1.13 ns after it at
-  global route, and the top's tree leaves phase 0 325.7 ps at the far
-  tiles. The settle times are in the integration notes' Scan section.
-- **Flat timing** (row `flat_timing`): not run on top-22 and tile-26. On top-20 with tile-24 (`make flat-timing`, both
-  netlists and each tile's SPEF), func at SS misses by 201.4 ps inside the
-  tiles (top-19: 201.6), config at SS by 252.4 ps, shift and capture at SS
-  by 53.8 ps from the frame engine's `cfg_data[30]` on phase 3 into a
-  tile's `cfg_data_q[30]` on phase 0, as on top-19; hold is met at FF in
-  every mode (+1.7 ps in shift and capture; top-19: -8.1 ps). In func, paths from the
-  configuration lane flops are not timed: the bench's configuration
-  monitor (`make bench`, in CI) fails any run in which a lane flop changes
-  at a `fab_clk` edge with `route_en` high before or after it. The
-  remaining func misses are spine routes from the I/O band's input
-  registers and from one tile's track output registers into another
-  tile's flop bank through a bypassed track input. The shift miss spends
-  150 ps in four hold buffers and the input buffer inside the far tile
-  (tile-24 repaired hold at its cfg_data port against a zero minimum
-  input delay), and the frame engine's phase 3 clock reaches it 194 ps
-  later than the tile's phase 0 flop (build/own/flat_shift_SS.rpt). The
-  first of those buffers takes 427 ps, because the net reaches the tile
-  pin with an 838 ps transition (see tile pins at the top above). In func
-  and config the top's spine takes 572 and 581 ps from one tile's `trk_out`
-  to another tile's `trk_in`, against the top's 420 ps share of a spine
-  segment in the specification, and an input register's route reaches
-  `trk_in` 798 ps after its clock, against the tile's 540 ps input delay.
-  The views time `trk_in` only against the track input register and leave
-  the bypassed routes into flop banks out, so the top's own timing gave the
-  worst of these routes +31.8 ps and nothing sped up the spine's row muxes
+- **Top slew and capacitance** (rows `efpga_top:electrical:slew/*` and
+  `efpga_top:electrical:capacitance/*`): on top-23's final database five
+  lane clock gates' test enables reach 324.3 ps at SS against 320 ps, all
+  on one repeater of `test_mode`, and `u_tile_4/trk_out[39]` drives
+  10.29 fF at FF against the tile's 10 fF. Global route showed no pin over
+  either limit; the routed base had 13 test enables up to 351 ps, and the
+  ECO's `repair_design` at no margin, on the flow's own extraction, took
+  the worst of them (runs/top-23.rst). A repair with a tenth of each limit
+  in hand is tried as `make top-eco-margin`.
+- **Tile setup** (rows `tile_setup`, `efpga_tile:slack:setup/*`): tile-27
+  misses setup by 8.2 ps in func and config at SS (44 of 13,272 endpoints;
+  the worst is the spine-in bound from `trk_in[28]` into a switch-block cut
+  gate), as tile-26 did, since its ECO moved no cell on those paths. Seven
+  tries at the capture segments are recorded in the setup row. Hold is met
+  at both levels in every mode and corner.
+- **scan_en**: timed in capture at both levels and met. The tile's port
+  reaches its farthest scan enable 1.13 ns after it at global route, and
+  on top-23 phase 0's far tiles have 227.0 ps of setup slack at SS. The
+  settle times are in the integration notes' Scan section.
+- **Flat timing** (row `flat_timing`): on top-23 with tile-27 (`make
+  flat-timing`, both final netlists and each SPEF), 5 of 8 sessions fail.
+  Func at SS misses setup by 190.1 ps inside the tiles (top-20: 201.4) and
+  config at SS by 259.3 ps; shift and capture at SS now pass (+26.0 ps;
+  top-20 missed by 53.8 ps through an 838 ps transition at the far tiles'
+  `cfg_data` pins, which the views' pin limits mended). Hold at FF misses
+  by 21.9 ps in shift and capture from `soc_in[126]` into its I/O band
+  register, since flat the port budget's mean `scan_clk_0` arrival counts
+  the tiles' registers (285 ps against that register's 354 ps), and by 1.1
+  ps in config from a lane flop through the spine into a tile's track
+  input register. In func, paths from the configuration lane flops are not
+  timed: the bench's configuration monitor (`make bench`, in CI) fails any
+  run in which a lane flop changes at a `fab_clk` edge with `route_en` high
+  before or after it. The func and config misses are spine routes from the
+  I/O band's input registers and from one tile's track output registers
+  into another tile's flop bank through a bypassed track input. On top-20
+  the top's spine took 572 and 581 ps there from one tile's `trk_out` to
+  another tile's `trk_in`, against the top's 420 ps share of a spine
+  segment in the specification. The views time `trk_in` only against the
+  track input register and leave the bypassed routes into flop banks out,
+  so nothing in the top's own timing speeds up the spine's row muxes
   (OA211x2, 130 to 160 ps a row). A top budget for the spine share is the
   next fix.
-- **Top gate simulation** (`tool:` rows `efpga_top:gatesim:synth/*`, not run on top-22;
+- **Top gate simulation** (`tool:` rows `efpga_top:gatesim:synth/*`, not run on top-23;
   `efpga_top:gatesim:final/*`): at the top (top-20), 9 of the 10 bench
   runs fail from random starts on both netlists in `signoff/efpga_top.toml`,
   as the tiles run as their RTL there and the unconfigured fabric's loops
@@ -259,24 +248,24 @@ Each stands in `signoff/pending` with its figure.
   bench's speed, made Verilator's build of the bench grow past 17 and 48 GB
   and were stopped (`runs/top-20.rst`). The tile's gate
   simulation passes on tile-24.
-- **Top clock tree**: on top-22 (`make physical-targets-top` on the routed
-  base) fab_clk through phase 0's mux reaches 2,082 registers between
-  582.4 and 669.6 ps and through phase 3's 1,780 between 574.2 and 634.7
-  ps; hold repair covers the early ones with 1,896 buffers (5.57% of the
+- **Top clock tree**: on top-23 (`make physical-targets-top` on the final
+  database) fab_clk through phase 0's mux reaches 2,082 registers between
+  529.4 and 629.6 ps and through phase 3's 1,780 between 553.0 and 604.4
+  ps; hold repair covers the early ones with 1,710 buffers (5.01% of the
   top's cell area).
-- **One-cycle cluster path**: met on tile-26's final database (+487.7 ps at SS); on tile-24's (+500.5 ps
-  at SS). Before commit c62f823 the check ran for three and a half hours
+- **One-cycle cluster path**: met on tile-27's final database (+487.7 ps at SS). Before commit c62f823 the check ran for three and a half hours
   on tile-17's final database, and 16 minutes on tile-24's, without a row:
   each of its filtered queries searched the whole tile from scratch until
   the script updated the timing once after each round's case analysis.
 - **Segments** (row `segments`): the hop meets its 100 ps (84.7 ps on
-  tile-26), and five classes are over their budgets on the final tile
+  tile-27), and five classes are over their budgets on the final tile
   (feed, link, through, capture, spine-out).
 - **Tool rows**: the timer breaks the fabric's loops at arcs of its own
-  choice (`constrained`: 1,179 arcs in func and config, 892 in shift and
-  capture), and those breaks leave the cascade link bound with no timed
-  path (`exceptions`); tried again on tile-24 with signoff 1.6d, with the
-  same result. `scripts/segments.tcl` stands in.
+  choice (`constrained`: 1,168 arcs in func and config, 891 in shift and
+  capture, on tile-27), and `scripts/segments.tcl` stands in. The cascade
+  link bound, which those breaks once left with no timed path, matches
+  timed paths on tile-26 and tile-27 (`exceptions` passes), so its rows are
+  gone.
 - The locked planned sizes (50,000 cells for a tile and 26,000 for the top)
   are twice the requirements' 25,000 and 13,000 (row `locked_sizes`).
 - Mutant survivors. Tile, mutant 18, alive in tile_mut (c9b13b2) and again
@@ -302,7 +291,11 @@ Each stands in `signoff/pending` with its figure.
   layouts (`TILE24_ECO_SETTINGS` and `TOP20_ECO_SETTINGS` in `mk/tile.mk`
   and `mk/top.mk`, which ran at commit 7bc62a4); the layouts of this
   RTL do not need them, and the clearing stage takes its nets from the
-  ECO's markers at both levels.
+  ECO's markers at both levels. Tile-26's and top-22's ECOs ran at commit
+  bf547bd, before the hold search margin, the buffers at the pin with the
+  most setup slack and the top's slew repair. The tries `make
+  tile-eco-clone`, `make top-eco-repair` and `make top-eco-margin` stand
+  outside the flow and CI.
 
 ## Tools
 
@@ -338,11 +331,12 @@ make tile-views        # the routed tile's LEF and Liberty, one corner a session
 make tile-eco          # the ECO on the routed tile (hold buffers, SLVT on failing paths, the nets of its markers routed again), the tile's final database
 make tile-eco-views    # the ECO tile's LEF and Liberty, one corner a session
 make tile-eco-clone    # a try, not in the flow: copies of the cells that drive the failing paths (runs/tile-25-clone.rst)
-make top-final         # the top to GDS; top-22: make top-final TOP_WORK=build/flow/efpga_top_trunk \
+make top-final         # the top to GDS; top-23: make top-final TOP_WORK=build/flow/efpga_top_t23 \
                        #   TILE_VIEWS=build/flow/efpga_tile/views TILE_GDS=build/flow/efpga_tile/results/asap7/efpga_tile/eco/6_final.gds
 make top-eco-repair    # a try, not in the flow: the ECO with repair_design on views with pin limits (runs/top-21.rst)
-make top-eco           # the ECO on the routed top (hold buffers, SLVT on failing paths, marked nets routed again); stops on top-22 (18 markers)
-make top-scan-enable-settle  # scan_en's settle times from the final top (TOP_SETTLE_VARIANT=base for top-22)
+make top-eco           # the ECO on the routed top (slew and capacitance repair, hold buffers, SLVT on failing paths, marked nets routed again), the top's final database; top-23 with the settings of top-final above
+make top-eco-margin    # a try, not in the flow: the ECO with a tenth of the slew and capacitance limits in hand
+make top-scan-enable-settle  # scan_en's settle times from the final top
 make signoff           # both levels from the sources, sign-off and own checks
 make handoff           # GDS, netlist, SPEF, LEF, Liberty and SDC in build/handoff
 make own-cases         # the own checks on their bad inputs
