@@ -177,7 +177,9 @@ top-eco-repair-report:
 # extraction, and sign-off still found five lane clock gates' test enables
 # 4.3 ps over 320 ps at SS and one tile output at 10.29 fF at FF. This
 # variant repairs with a tenth of each limit in hand, in a folder of its
-# own, and clears, reports and merges as the ECO does.
+# own, and clears, reports and merges as the ECO does. On top-23 it added
+# 18 buffers and its clearing stage stopped on one V4 cut spacing marker on
+# a new buffer's net (runs/top-23.rst).
 TOP_MARGIN_SETTINGS = $(subst ECO_SLEW_MARGIN=0,ECO_SLEW_MARGIN=10,$(TOP_ECO_SETTINGS))
 
 top-eco-margin:

@@ -162,6 +162,30 @@ Own checks on the final database:
    pins over the capacitance limit  0                             1 (10.29 fF)
    ECO                              stopped (18 markers)          completed
 
+Repair with margin (a try)
+--------------------------
+
+``make top-eco-margin`` (19:59 to 21:10) ran the ECO with a tenth of the
+slew and capacitance limits in hand, in the variant ``eco_margin``. Its
+repair found more to do on the flow's extraction, and its route left three
+markers on its nets, which the clearing stage took down to one, a V4 cut
+spacing on a new repair buffer's net, so it stopped:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 13 slew violations.
+   [INFO RSZ-0036] Found 5 capacitance violations.
+   [INFO RSZ-0038] Inserted 18 buffers in 18 nets.
+   [INFO FLW-0986] ECO: 714 routing markers, 3 of them on nets routed here.
+   [INFO FLW-0929] ECO clear: 712 routing markers (714 after the ECO's route), 1 of them on the 5 nets routed here.
+   [ERROR FLW-0930] ECO clear: 1 markers on nets routed here.
+
+Its database was not signed off, so whether the margin clears the five
+test enables and the tile output is not known. Tile-24's clearing stage
+cleared such a V4 marker by obstructing the staircase's M5 track
+(``ECO_CLEAR_OBSTRUCTIONS``); that was not tried here for lack of time
+before the landing. The final top is the ECO above.
+
 The worst paths, the global route's congestion, the IR figures and the
 scan check are cut into ``runs/top-23-reports.txt`` by
 ``scripts/report_excerpts.sh``; the layout picture is

@@ -191,8 +191,10 @@ Each stands in `signoff/pending` with its figure.
   10.29 fF at FF against the tile's 10 fF. Global route showed no pin over
   either limit; the routed base had 13 test enables up to 351 ps, and the
   ECO's `repair_design` at no margin, on the flow's own extraction, took
-  the worst of them (runs/top-23.rst). A repair with a tenth of each limit
-  in hand is tried as `make top-eco-margin`.
+  the worst of them (runs/top-23.rst). A third try, the ECO with a tenth
+  of each limit in hand (`make top-eco-margin`), added 18 buffers and
+  stopped in its clearing stage on one V4 cut spacing marker on a new
+  buffer's net, so it was not signed off.
 - **Tile setup** (rows `tile_setup`, `efpga_tile:slack:setup/*`): tile-27
   misses setup by 8.2 ps in func and config at SS (44 of 13,272 endpoints;
   the worst is the spine-in bound from `trk_in[28]` into a switch-block cut
