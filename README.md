@@ -62,11 +62,14 @@ records; they do not describe the current design.
 Both levels were signed off in groups on their final databases on 25
 December: `--only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels -j 3`
 (tile27_main, top23_main), `--only drc,lvs -j 2`, `--only power,ir` with
-each workload (`-D workload=shift`, recorded with `--record` in
-`runs/signoff.csv`), and the tile's `--only gatesim -j 3` (tile27_gatesim). The bench,
-coverage and mutants ran on the RTL (`--only lock,design,bench,coverage,mutants`;
+each workload (`-D workload=shift` for the shift runs, which are recorded
+with `--record` in `runs/signoff.csv`, as is the top's virus run), and the
+tile's `--only gatesim -j 3` (tile27_gatesim). The bench, coverage and
+mutants ran on the RTL (`--only lock,design,bench,coverage,mutants`;
 tile26_ci, whose tile RTL is unchanged, and top27_ci). No whole run was
-made on tile-27 or top-23.
+made on tile-27 or top-23. The figures come from the databases built at
+commits 7ff0cb7 (RTL), 1097068 (flow) and 2b76a63 (the top's ECO
+settings), and were recorded at commit 8143a15.
 
 ## Targets
 
