@@ -252,7 +252,7 @@ Each stands in `signoff/pending` with its figure.
   delay a cut cell only until reset first blocks it, which would keep the
   bench's speed, made Verilator's build of the bench grow past 17 and 48 GB
   and were stopped (`runs/top-20.rst`). The tile's gate
-  simulation passes on tile-24.
+  simulation passes on tile-27 (20 of 20).
 - **Top clock tree**: on top-23 (`make physical-targets-top` on the final
   database) fab_clk through phase 0's mux reaches 2,082 registers between
   529.4 and 629.6 ps and through phase 3's 1,780 between 553.0 and 604.4
