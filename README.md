@@ -189,8 +189,9 @@ Each stands in `signoff/pending` with its figure.
 
 - **Top slew and capacitance** (rows `efpga_top:electrical:slew/*` and
   `efpga_top:electrical:capacitance/*`): on top-23's final database five
-  lane clock gates' test enables reach 324.3 ps at SS against 320 ps, all
-  on one repeater of `test_mode`, and `u_tile_4/trk_out[39]` drives
+  lane clock gates' test enables reach 324.3 ps at SS against 320 ps (on
+  the routed base all 13 over the limit hung on one repeater of
+  `test_mode`), and `u_tile_4/trk_out[39]` drives
   10.29 fF at FF against the tile's 10 fF. Global route showed no pin over
   either limit; the routed base had 13 test enables up to 351 ps, and the
   ECO's `repair_design` at no margin, on the flow's own extraction, took
