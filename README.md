@@ -265,7 +265,8 @@ Each stands in `signoff/pending` with its figure.
   the script updated the timing once after each round's case analysis.
 - **Segments** (row `segments`): the hop meets its 100 ps (84.7 ps on
   tile-27), and five classes are over their budgets on the final tile
-  (feed, link, through, capture, spine-out).
+  (feed, link, through, capture, spine-out), so that launch, two hops and
+  capture take 1,128.1 of the 1,078 ps of one cycle.
 - **Tool rows**: the timer breaks the fabric's loops at arcs of its own
   choice (`constrained`: 1,168 arcs in func and config, 891 in shift and
   capture, on tile-27), and `scripts/segments.tcl` stands in. The cascade
@@ -314,10 +315,9 @@ The project needs these installed tools:
 - Python 3 (standard library only), GNU make and bc
 
 Where `signoff` cannot serve the design, the pending row's reason starts
-with `tool:` and names what stands in. Three kinds of such rows are open:
+with `tool:` and names what stands in. Two kinds of such rows are open:
 the timer breaks the fabric's combinational loops at arcs of its own
-choice, and those breaks leave the cascade link bound with no timed path
-(`scripts/segments.tcl` times every segment with the cut inputs
+choice (`scripts/segments.tcl` times every segment with the cut inputs
 disconnected, and `scripts/cluster_path.tcl` times the one-cycle cluster
 path the same way); and at the top the tiles are simulated as their RTL,
 which the tool's netlist delays do not reach, so that their unconfigured
