@@ -191,5 +191,23 @@ scan check are cut into ``runs/top-23-reports.txt`` by
 ``scripts/report_excerpts.sh``; the layout picture is
 ``doc/top_routed.png``.
 
-Not run on top-23: the top's gate simulation (its stand-in
-``signoff/efpga_top-gatesim.toml`` last ran on top-20) and a whole run.
+Gate simulation
+---------------
+
+Run on 25 December, from 22:53, both at once, on the final netlists:
+
+.. code-block:: text
+
+   signoff run signoff/efpga_top.toml --only gatesim -j 4
+     (build/signoff/top23_gatesim_tool)
+   OPEN  gatesim  2 of 24 items passed, 180 s
+     every bench run but shift fails on both netlists from the first random
+     start: a loop with no delay oscillates (%Error-DIDNOTCONVERGE, settle
+     region did not converge after 100 tries)
+
+   signoff run signoff/efpga_top-gatesim.toml --only gatesim -j 4
+     (build/signoff/top23_gatesim_delayed)
+   PASS  gatesim  24 of 24 items passed, 3063 s
+     note: simulated by the project's own models: AND2x2_ASAP7_75t_R, AOI21x1_ASAP7_75t_R
+
+Not run on top-23: a whole run.

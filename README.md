@@ -56,7 +56,7 @@ records; they do not describe the current design.
 | power and IR, virus workload at 900 MHz | PASS: 10.904 mW at TT; IR 0.222% VDD, 0.261% VSS against 0.6% (tile27_power) | PASS: 100.1 mW at TT; IR 0.585% VDD, 0.602% VSS against 1.8% (top23_power; each tile at tile-27's 10.904 mW) |
 | power and IR, shift workload at 200 MHz | PASS: 7.582 mW at TT; IR 0.100% VDD, 0.124% VSS against 0.6% (tile27_shift) | PASS: 65.9 mW at TT; IR 0.400% VDD, 0.414% VSS against 1.8% (top23_shift; each tile at tile-27's 7.582 mW) |
 | DRC | PASS (3 of 3, the deck on 36 of 88 windows, tile27_drc_lvs) | PASS (3 of 3, the deck on 200 of 1,000 windows, top23_drc_lvs, 3,867 s) |
-| gatesim | PASS (20 of 20, tile27_gatesim, 7,186 s at -j 3) | not run on top-23 (rows `efpga_top:gatesim:*`) |
+| gatesim | PASS (20 of 20, tile27_gatesim, 7,186 s at -j 3) | OPEN on `tool:` rows `efpga_top:gatesim:*`: 2 of 24 (top23_gatesim_tool); the stand-in `signoff/efpga_top-gatesim.toml` PASS 24 of 24 (top23_gatesim_delayed, 3,063 s at -j 4) |
 | levels | not applicable | OPEN: the tile has no whole run that reads PASS |
 
 Both levels were signed off in groups on their final databases on 25
@@ -64,7 +64,9 @@ December: `--only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,
 (tile27_main, top23_main), `--only drc,lvs -j 2`, `--only power,ir` with
 each workload (`-D workload=shift` for the shift runs, which are recorded
 with `--record` in `runs/signoff.csv`, as is the top's virus run), and the
-tile's `--only gatesim -j 3` (tile27_gatesim). The bench, coverage and
+tile's `--only gatesim -j 3` (tile27_gatesim); the top's `--only gatesim
+-j 4` ran on 25 December with `signoff/efpga_top.toml` (top23_gatesim_tool)
+and with its stand-in (top23_gatesim_delayed). The bench, coverage and
 mutants ran on the RTL (`--only lock,design,bench,coverage,mutants`;
 tile26_ci, whose tile RTL is unchanged, and top27_ci). No whole run was
 made on tile-27 or top-23. The figures come from the databases built at
@@ -232,9 +234,10 @@ Each stands in `signoff/pending` with its figure.
   so nothing in the top's own timing speeds up the spine's row muxes
   (OA211x2, 130 to 160 ps a row). A top budget for the spine share is the
   next fix.
-- **Top gate simulation** (`tool:` rows `efpga_top:gatesim:synth/*`, not run on top-23;
-  `efpga_top:gatesim:final/*`): at the top (top-20), 9 of the 10 bench
-  runs fail from random starts on both netlists in `signoff/efpga_top.toml`,
+- **Top gate simulation** (`tool:` rows `efpga_top:gatesim:synth/*` and
+  `efpga_top:gatesim:final/*`): on top-23, 11 of the 12 bench runs (all
+  but shift) fail from the first random start on both netlists in
+  `signoff/efpga_top.toml` (top23_gatesim_tool),
   as the tiles run as their RTL there and the unconfigured fabric's loops
   have no delay; the tool's netlist delay (`delay_ps`, which the tile's
   own gate simulation gives its cut gates) does not reach RTL. A model of
@@ -247,9 +250,8 @@ Each stands in `signoff/pending` with its figure.
   would slow the mutant runs likewise, so it stands in through
   `signoff/efpga_top-gatesim.toml`, run for gate simulation alone: every
   bench run passes on both netlists from three random starts and from all
-  ones (top-20, `--only gatesim -j 4`, 3,682 s, gatesim PASS 20 of 20). The
-  main configuration's own gate simulation, run again on top-20, reads
-  OPEN on the two rows (build/signoff/top20_gatesim3). Two models that
+  ones (top-23, `--only gatesim -j 4`, 3,063 s, gatesim PASS 24 of 24,
+  top23_gatesim_delayed). Two models that
   delay a cut cell only until reset first blocks it, which would keep the
   bench's speed, made Verilator's build of the bench grow past 17 and 48 GB
   and were stopped (`runs/top-20.rst`). The tile's gate
