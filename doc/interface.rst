@@ -242,7 +242,8 @@ Where requests meet
 ==================================================  =========================================================================
 case                                                outcome
 ==================================================  =========================================================================
-packet while the FIFO is full                       refused, forwarded unchanged
+command (opcode 1 to 4) while the FIFO is full      refused, forwarded unchanged
+read while the FIFO is full                         acknowledged and answered
 packet while either domain is in reset              refused, forwarded unchanged (or dropped, if the ring domain is in reset)
 packet addressed to another node, or already acked  forwarded unchanged
 new header before a packet's last byte              the partial packet is dropped, the new one handled

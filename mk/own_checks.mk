@@ -25,7 +25,7 @@ OWN_TILE_LIB ?= $(firstword $(wildcard $(TILE_VIEWS)/efpga_tile_slow.lib $(TILE_
 
 .PHONY: flat-timing physical-targets physical-targets-tile physical-targets-top cluster-path
 .PHONY: own-cases own-case-inputs flat-timing-case physical-targets-case cluster-path-case
-.PHONY: configuration-monitor-case flop-bank-equiv-case bench-fault-case
+.PHONY: configuration-monitor-case flop-bank-equiv-case bench-fault-case ring-read-case
 
 # FLAT TIMING
 # Eight sta sessions, four modes at SS and FF, two at a time.
@@ -143,8 +143,28 @@ configuration-monitor-case:
 	  ! grep '^ERROR' $(MONITOR_CASE)/enable_after_frame.log | grep -qv 'configuration changed at a fab_clk edge'
 	@echo "configuration-monitor-case: fails on tests/cases/frame_engine_no_drain.patch as it must"
 
+# The bench's ring run must fail on a ring node that takes read-status
+# (opcode 5) for a command, so that a full FIFO refuses it, and no other
+# check of that run may fail there.
+RING_READ_CASE = $(OWN_CASES)/ring_node_read
+RING_READ_CASE_RTL = $(patsubst rtl/efpga_ring_node.v,$(RING_READ_CASE)/rtl/efpga_ring_node.v,$(BENCH_RTL))
+
+ring-read-case:
+	rm -rf $(RING_READ_CASE) && mkdir -p $(RING_READ_CASE)/rtl
+	cp rtl/efpga_ring_node.v $(RING_READ_CASE)/rtl/
+	patch -s -d $(RING_READ_CASE) -p1 < tests/cases/ring_node_read_opcode.patch
+	$(BENCH_VERILATOR) --Mdir $(RING_READ_CASE)/obj tb/models/asap7_cells.v $(RING_READ_CASE_RTL) tb/efpga_tb.sv \
+	  > $(RING_READ_CASE)/build.log 2>&1 || { tail -20 $(RING_READ_CASE)/build.log; exit 1; }
+	$(RING_READ_CASE)/obj/Vefpga_tb +verilator+seed+1 +test=ring +period_ns=$(BENCH_PERIOD) \
+	  > $(RING_READ_CASE)/ring.log 2>&1; \
+	  grep -h '^ERROR\|^BENCH' $(RING_READ_CASE)/ring.log; \
+	  grep -q '^BENCH FAIL' $(RING_READ_CASE)/ring.log && \
+	  grep -q 'read opcode 5 refused with a full FIFO' $(RING_READ_CASE)/ring.log && \
+	  ! grep '^ERROR' $(RING_READ_CASE)/ring.log | grep -qv 'read opcode 5 refused with a full FIFO'
+	@echo "ring-read-case: fails on tests/cases/ring_node_read_opcode.patch as it must"
+
 own-cases: cluster-path-case physical-targets-case flat-timing-case configuration-monitor-case flop-bank-equiv-case \
-  bench-fault-case
+  bench-fault-case ring-read-case
 
 # The flop bank's equivalence proof must fail on a flop bank whose first
 # and-or takes its second data choice in place of its first.

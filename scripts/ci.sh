@@ -60,6 +60,8 @@ step configuration_monitor make -s bench
 step flop_bank_equivalence scripts/flop_bank_equiv.sh
 step flop_bank_equivalence_case make -s flop-bank-equiv-case
 step configuration_monitor_case make -s configuration-monitor-case
+# The ring run's read with a full FIFO, and its bad input: a ring node that takes read-status for a command.
+step ring_read_case make -s ring-read-case
 
 # The top starts from the views of the placed tile, since CI does not route.
 placed_tile=build/flow/efpga_tile/results/asap7/efpga_tile/base/3_place.odb

@@ -804,6 +804,16 @@ module efpga_tb;
     ring_idle(1);
     for (int index = 0; index < 6; index++)
       if (acks[index] != (index < 4)) error($sformatf("packet %0d with a full FIFO: ack %b", index, acks[index]));
+
+    // a read takes no FIFO entry: with the FIFO still full, each read opcode is acknowledged at its
+    // first try and answered with the power-on value of its register, since no command has run
+    for (int opcode = OP_READ_STATUS; opcode <= OP_READ_HIGH; opcode++) begin
+      send_packet(header(3'(opcode)), 32'h0);
+      ring_idle(1);
+      if (!last_ack) error($sformatf("read opcode %0d refused with a full FIFO", opcode));
+      else if (read_value !== 32'h0)
+        error($sformatf("read opcode %0d with a full FIFO returned %h, expected 0", opcode, read_value));
+    end
     fab_running = 1;
     expect_status(status_bits(0, 1, 0, 0, 0), "after the first load packets");
 

@@ -183,7 +183,12 @@ top's sign-off list keeps 12 of them (not `wilton`, which
 reaches inside the design, nor `ring_reset_enable`, which finds the frame's
 take inside the design where the configuration monitor is built), the
 tile's 10. `make bench-fault-case` places four faults that
-sign-off's mutants had left alive and sees the bench fail on each.
+sign-off's mutants had left alive and sees the bench fail on each. The
+`ring` run also sends each read opcode while the FIFO is full and expects
+it acknowledged and answered; `make ring-read-case` (in CI) runs it on a
+ring node that takes read-status for a command
+(`tests/cases/ring_node_read_opcode.patch`) and fails with 1 error, as it
+must.
 
 ## Open items
 
