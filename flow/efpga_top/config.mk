@@ -112,6 +112,9 @@ export CLOCK_HOIST_GAIN = 3
 # placement parasitics, against sign-off's 55.6 ps from their mean.
 export CLOCK_PORT_REGISTERS = u_io_band/*
 export CLOCK_PORT_SPREAD = 40
+# Before that, a tree leaf whose port registers come more than CLOCK_PORT_LATE
+# ps after their mean takes the input of the nearest timely one.
+export CLOCK_PORT_LATE = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/efpga_top/cts_repair.tcl
 export TOP_FLOW_SDC ?= constraints/efpga_top/flow.sdc

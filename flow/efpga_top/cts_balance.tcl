@@ -475,6 +475,120 @@ proc port_pins {clock patterns} {
   }
   return $pins
 }
+# LATE PORT LEAVES
+# Pulling every port register up to the latest one works while the latest
+# is close to the rest. In the top built from a clean checkout at eight
+# threads, one tree leaf of eleven I/O band registers in the die's
+# bottom-left corner, behind two long-wire repeaters, came 91 ps after the
+# port registers' mean at slow on placement parasitics; the balance below
+# then delayed the other 311 behind 114 buffers to within 40 ps of it, and
+# the routed top missed sign-off's port skew. So first, each buffer that
+# clocks port registers more than CLOCK_PORT_LATE ps after their mean takes
+# its input from the input net of the nearest buffer whose port registers
+# all come within that of the mean, under the same phase mux, which makes
+# the two leaves siblings. A move that does not take at least
+# CLOCK_HOIST_GAIN ps off the port registers' latest arrival less their
+# mean is undone.
+proc tree_top_net {inst} {
+  set node $inst
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set parent [tree_parent $node]
+    if {$parent eq ""} {
+      break
+    }
+    set node $parent
+  }
+  set input [clock_input $node]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  return [[$input getNet] getName]
+}
+
+proc port_spread {clock patterns} {
+  set times [dict values [port_pins $clock $patterns]]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [expr {[tcl::mathfunc::max {*}$times] - $mean}]
+}
+
+proc graft_late_port_leaves {clock patterns late gain} {
+  set ports [port_pins $clock $patterns]
+  set times [dict values $ports]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  # {driver instance: latest arrival of its port registers}
+  set latest [dict create]
+  dict for {pin time} $ports {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set name [[$driver getInst] getName]
+    if {![dict exists $latest $name] || $time > [dict get $latest $name]} {
+      dict set latest $name $time
+    }
+  }
+  set block [ord::get_db_block]
+  set late_leaves {}
+  set timely {}
+  dict for {name time} $latest {
+    set inst [$block findInst $name]
+    if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm A] getNet] eq "NULL"} {
+      continue
+    }
+    if {$time > $mean + $late} {
+      lappend late_leaves [list $time $inst]
+    } else {
+      lappend timely $inst
+    }
+  }
+  set kept 0
+  set undone 0
+  foreach entry [lsort -real -decreasing -index 0 $late_leaves] {
+    lassign $entry time inst
+    set top [tree_top_net $inst]
+    lassign [$inst getLocation] x y
+    set best ""
+    set distance 0
+    foreach other $timely {
+      if {$other eq $inst || [tree_top_net $other] ne $top} {
+        continue
+      }
+      lassign [$other getLocation] ox oy
+      set d [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$best eq "" || $d < $distance} {
+        set best $other
+        set distance $d
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set before [port_spread $clock $patterns]
+    set input [$inst findITerm A]
+    set old [$input getNet]
+    set new [[$best findITerm A] getNet]
+    $input disconnect
+    $input connect $new
+    set after [port_spread $clock $patterns]
+    set move [format "%s (%.1f ps) onto the input of %s, %.1f um away: port registers' latest %.1f ps after their mean, %.1f before" \
+      [$inst getName] [expr {$time * 1e12}] [$best getName] [expr {$distance / double([$block getDbUnitsPerMicron])}] \
+      [expr {$after * 1e12}] [expr {$before * 1e12}]]
+    if {$after > $before - $gain} {
+      $input disconnect
+      $input connect $old
+      incr undone
+      utl::info FLW 989 "Late port leaf $move; undone."
+    } else {
+      incr kept
+      utl::info FLW 989 "Late port leaf $move."
+    }
+  }
+  utl::info FLW 988 [format "%d late port leaves (over %.1f ps after the mean of %.1f ps at slow) moved, %d moves undone." \
+    $kept [expr {$late * 1e12}] [expr {$mean * 1e12}] $undone]
+}
+graft_late_port_leaves fab_clk $::env(CLOCK_PORT_REGISTERS) [expr {$::env(CLOCK_PORT_LATE) * 1e-12}] \
+  [expr {$::env(CLOCK_HOIST_GAIN) * 1e-12}]
+
 set ports [port_pins fab_clk $::env(CLOCK_PORT_REGISTERS)]
 set latest [tcl::mathfunc::max {*}[dict values $ports]]
 set others [dict create]
