@@ -111,3 +111,5 @@ top-22,top,ECO on the routed base (2 hold endpoints and 4 cells; no pin access a
 tile-27,tile,ECO on tile-26's routed base (61 hold cells at the pins with the most setup slack; endpoints under 5 ps; 1550 cells to SLVT; 5 markers cleared); sign-off groups: setup -8.2 ps; hold +3.0 ps,-8.2,-106,3.0,,0,4318.7,31766,1097068
 top-23,top,base on the frame engine's drain (build folder efpga_top_t23; scan enable leaves of 24; global route worst setup -1.8 ps and hold -6.5 ps; detailed route 0 violations); sign-off main group: setup +22.8 ps; hold -22.2 ps; port skew 44.4 ps; 13 pins over the slew limit and 1 over the capacitance limit,22.8,0,-22.2,0,0,3463.6,,1097068
 top-23,top,ECO (repair_design at no margin with 2 buffers; 31 hold cells; 1 marker cleared); sign-off: setup +22.6 ps; hold +5.1 ps; 5 pins over the slew limit (up to 324.3 ps); 1 over the capacitance limit (10.29 fF),22.6,0,5.1,,0,3466.1,25381,2b76a63
+tile-27,tile,built again from an empty build folder at eight threads (make tile-final tile-eco tile-eco-views FLOW_CORES=8; 61 ECO cells and 5 markers cleared as before); sign-off size and slack: setup -8.2 ps; hold +3.0 ps,-8.2,-106,3.0,,,,,f2a124a
+top-24,top,the defaults from an empty build folder at eight threads on tile-27's ECO views (late port leaves moved at the clock tree; port registers 11.5 ps after and 32.9 ps before their mean on global route parasitics; no port balance buffer; global route 0 overflow; detailed route not finished in this record),,,,0,,,,4f17a77

@@ -38,6 +38,21 @@ to a GDS. Both final databases are ECOs on their routed databases:
   repaired slew and capacitance, added 31 hold buffers and completed with
   no marker on its nets. Sign-off reads it with the defaults of
   `signoff/efpga_top.toml` (the ECO, tile-27's views and layout).
+- Top-24 (`runs/top-24.rst`): what the committed files build, from an
+  empty build folder at eight threads (`make tile-final tile-eco
+  tile-eco-views` and `make top-final top-eco`, `FLOW_CORES=8`, as `make
+  signoff` runs them), on tile-27's ECO views. The tile came out as
+  tile-27. The top's clock tree on those defaults had one leaf of eleven
+  I/O band registers 91 ps after the port registers' mean at slow, and the
+  port balance delayed the other 311 behind 114 buffers to meet it; the
+  clock tree step now first moves such a late leaf onto the input of the
+  nearest timely one (`flow/efpga_top/cts_balance.tcl`, late port
+  leaves), which left the port
+  registers within 11.5 ps after and 32.9 ps before their mean on the
+  global route's parasitics, with no port balance buffer. Top-24's
+  detailed route, ECO and sign-off were not finished in this record, so
+  the top's figures below are still top-23's, a layout that the committed
+  files no longer build.
 
 Figures from tile-26, top-22 and earlier layouts are kept in their run
 records; they do not describe the current design.
@@ -51,8 +66,8 @@ records; they do not describe the current design.
 | slack | FAIL: setup -8.2 ps in func and config at SS (44 of 13,272 endpoints, TNS -0.106 ns; the spine-in bound from `trk_in[28]` into a switch-block cut gate), open on its row; hold met in every mode and corner (+3.0 ps in func and config at FF, +5.5 ps in shift and capture at FF) | PASS: setup +31.0 ps in func and config and +22.6 ps in shift and capture at SS, `scan_en` included; hold +5.1 ps at FF in every mode |
 | sdc, exceptions, constrained, macros | sdc and exceptions PASS (every exception matches a timed path); constrained open on its `tool:` rows (1,168 and 891 loop arcs); no macro | PASS |
 | clocks | PASS | PASS: fab_clk port skew 44.4 ps at SS, 26.7 ps at TT, 29.3 ps at FF, against 55.6 ps |
-| design, bench | PASS (bench 17 of 17, tile26_ci, the tile's RTL of now) | PASS (bench 20 of 20, top27_ci) |
-| coverage, mutants | PASS (tile26_ci): coverage 3 of 3; mutants 29 of 30 and 20 of 20 (survivor 18) | PASS (top27_ci): lines 202 of 202, branches 105 of 105; mutants 30 of 30 and 20 of 20 |
+| design, bench | PASS (bench 17 of 17, tile26_ci, the tile's RTL of now) | PASS (bench 20 of 20, top32_ci, the bench with the full-FIFO reads) |
+| coverage, mutants | PASS (tile26_ci): coverage 3 of 3; mutants 29 of 30 and 20 of 20 (survivor 18) | PASS (top32_ci): lines 202 of 202, branches 105 of 105; mutants 30 of 30 and 20 of 20 |
 | power and IR, virus workload at 900 MHz | PASS: 10.904 mW at TT; IR 0.222% VDD, 0.261% VSS against 0.6% (tile27_power) | PASS: 100.1 mW at TT; IR 0.585% VDD, 0.602% VSS against 1.8% (top23_power; each tile at tile-27's 10.904 mW) |
 | power and IR, shift workload at 200 MHz | PASS: 7.582 mW at TT; IR 0.100% VDD, 0.124% VSS against 0.6% (tile27_shift) | PASS: 65.9 mW at TT; IR 0.400% VDD, 0.414% VSS against 1.8% (top23_shift; each tile at tile-27's 7.582 mW) |
 | DRC | PASS (3 of 3, the deck on 36 of 88 windows, tile27_drc_lvs) | PASS (3 of 3, the deck on 200 of 1,000 windows, top23_drc_lvs, 3,867 s) |
@@ -68,7 +83,8 @@ tile's `--only gatesim -j 3` (tile27_gatesim); the top's `--only gatesim
 -j 4` ran on 25 December with `signoff/efpga_top.toml` (top23_gatesim_tool)
 and with its stand-in (top23_gatesim_delayed). The bench, coverage and
 mutants ran on the RTL (`--only lock,design,bench,coverage,mutants`;
-tile26_ci, whose tile RTL is unchanged, and top27_ci). No whole run was
+tile26_ci, whose tile RTL is unchanged, and top32_ci on 27 December with
+the bench of commit f2a124a). No whole run was
 made on tile-27 or top-23. The figures come from the databases built at
 commits 7ff0cb7 (RTL), 1097068 (flow) and 2b76a63 (the top's ECO
 settings), and were recorded at commit 8143a15.
@@ -93,8 +109,8 @@ settings), and were recorded at commit 8143a15.
 | static IR drop | 3% per rail, shared between the levels | tile (share 0.6%): virus 0.222% VDD, 0.261% VSS; shift 0.100% VDD, 0.124% VSS. Top (share 1.8%, each tile at tile-27's power on the same workload): virus 0.585% VDD, 0.602% VSS; shift 0.400% VDD, 0.414% VSS | tile-27, top-23 |
 | scan chains | 16, balanced within 5% | tile chains 2,634 and 2,635 flops with six lockup latches (scan check PASS); top chains 2,895 to 2,898 (0.10%), scan check PASS | tile-27, top-23 |
 | flops per phase in a tile | within 1% | 1,312 / 1,323 / 1,317 / 1,317 (scan check) | tile-27 |
-| coverage | 90% of lines and branches | top PASS (top27_ci, RTL of commit 7ff0cb7); tile PASS (tile26_ci) | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 | top 30/30 and 20/20 (top27_ci); tile 29/30 and 20/20 (tile26_ci) | sign-off mutants |
+| coverage | 90% of lines and branches | top PASS (top32_ci, RTL of commit 7ff0cb7); tile PASS (tile26_ci) | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 | top 30/30 and 20/20 (top32_ci); tile 29/30 and 20/20 (tile26_ci) | sign-off mutants |
 | shift simulation through every chain | passes on the final netlist | PASS: 2,098 bits over 3,026 cycles through the 16 chains, 0 errors (`scripts/shift_sim.sh` on the top's and the tile's final netlists) | top-23, tile-27 |
 
 ## RTL freeze
@@ -193,6 +209,15 @@ must.
 ## Open items
 
 Each stands in `signoff/pending` with its figure.
+
+- **Top-24 and the record** (row `efpga_top:record:*`): the top that the
+  committed files build (top-24) has been judged at global route only; its
+  routed port skew, slack, electrical figures and power are not read, and
+  the top's figures in `runs/signoff.csv` are still top-20's (3,462.2 um2
+  of cells, 16 exceptions over 900 endpoints). The capture mode's `scan_en`
+  multicycle (commit bf547bd) added an exception over the scan enables
+  since, so a whole run misses the record until top-24's is written with
+  `--record`.
 
 - **Top slew and capacitance** (rows `efpga_top:electrical:slew/*` and
   `efpga_top:electrical:capacitance/*`): on top-23's final database five
@@ -344,7 +369,7 @@ make tile-views        # the routed tile's LEF and Liberty, one corner a session
 make tile-eco          # the ECO on the routed tile (hold buffers, SLVT on failing paths, the nets of its markers routed again), the tile's final database
 make tile-eco-views    # the ECO tile's LEF and Liberty, one corner a session
 make tile-eco-clone    # a try, not in the flow: copies of the cells that drive the failing paths (runs/tile-25-clone.rst)
-make top-final         # the top to GDS; top-23: make top-final TOP_WORK=build/flow/efpga_top_t23 \
+make top-final         # the top to GDS on tile-27's ECO views (top-24 at FLOW_CORES=8); top-23 was built with TOP_WORK=build/flow/efpga_top_t23 \
                        #   TILE_VIEWS=build/flow/efpga_tile/views TILE_GDS=build/flow/efpga_tile/results/asap7/efpga_tile/eco/6_final.gds
 make top-eco-repair    # a try, not in the flow: the ECO with repair_design on views with pin limits (runs/top-21.rst)
 make top-eco           # the ECO on the routed top (slew and capacitance repair, hold buffers, SLVT on failing paths, marked nets routed again), the top's final database; top-23 with the settings of top-final above
