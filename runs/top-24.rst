@@ -39,8 +39,9 @@ long-wire repeaters of the tree builder, ``wire2018`` at (91.2, 242.5) and
 ``wire2017`` at (92.1, 104.8), the last 146 um from the leaf. The port
 balance then moved the other 311 port registers behind 114 buffers, in
 chains of one to three, to within 40 ps of that leaf. Read on the global
-route's parasitics (an OpenSTA session on 5_1_grt.odb, not a sign-off
-check), the port registers spanned 748.2 to 801.5 ps with a mean of
+route's parasitics (the report of ``scripts/port_clock_report.tcl`` on
+5_1_grt.odb, run from a scratch copy before the script was committed; a
+report, not a sign-off check), the port registers spanned 748.2 to 801.5 ps with a mean of
 762.7 ps, and ``u_io_band/g_input[4].data_q`` in that leaf was the latest.
 On the routed parasitics, the chains of the port balance and that leaf
 need not keep the 40 ps that the balance left between them at placement.
@@ -69,10 +70,32 @@ FLOW_CORES=8``, commit 4f17a77, from 12:27):
    [INFO FLW-0990] 322 port registers at slow after their balance, 668.1 to 695.8 ps, mean 685.7 ps.
    [INFO FLW-0998] fab_clk after repair and legalisation: 3862 registers at slow, 634.5 to 755.5 ps, mean 657.5, deviation 14.6 ps.
 
-The port balance added no buffer. On the global route's parasitics (the
-same OpenSTA session), the port registers span 679.9 to 724.3 ps, mean
-712.8 ps: the latest 11.5 ps after the mean and the earliest 32.9 ps
-before it. Global route: no overflow, 8.46% of the resources, 333,039 um.
+The port balance added no buffer. On the global route's parasitics
+(``PORT_CLOCK_PARASITICS=global_route scripts/port_clock_report.tcl`` on a
+copy of 5_1_grt.odb), the first lines:
+
+.. code-block:: text
+
+   I/O band registers on fab_clk at SS (global_route parasitics): 322, 679.9 to 724.3 ps, mean 712.8 ps, latest 11.5 ps after it, earliest 32.9 ps before it
+   earliest  latest  registers  clock net  latest register
+     721.0   724.3   19  clknet_leaf_5_phase_0_clk_regs  u_io_band/g_input[87].data_q$_DFF_P_/CLK
+     721.6   723.8   20  clknet_leaf_4_phase_0_clk_regs  u_io_band/g_input[102].data_q$_DFF_P_/CLK
+     717.3   720.7   11  clknet_leaf_25_phase_0_clk_regs  u_io_band/g_input[4].data_q$_DFF_P_/CLK
+
+Sign-off holds each port register to 55.6 ps from the mean. Global
+route (5_1_grt.log):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1182014         92575            7.83%             0 /  0 /  0
+   M3             1448897        271196           18.72%             0 /  0 /  0
+   M4             1049449         33452            3.19%             0 /  0 /  0
+   M5             1021564        103579           10.14%             0 /  0 /  0
+   M6              774472          6415            0.83%             0 /  0 /  0
+   M7              682374         14061            2.06%             0 /  0 /  0
+   Total          6158770        521278            8.46%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 333039 um
 
 Detailed route
 --------------
