@@ -101,6 +101,7 @@ Detailed route
 --------------
 
 Detailed route started at 12:45 on eight threads and had 7,825, 928, 489
-and 20 violations after its first four passes; at the landing it was
-still in its fifth pass, so the routed base, the ECO and their sign-off
-are not in this record.
+and 20 violations after its first four passes. Its fifth pass stood at
+90% with 4 violations from 14:36 to 14:50, when it was stopped for the
+landing, so the routed base, the ECO and their sign-off are not in this
+record.
