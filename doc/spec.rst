@@ -360,8 +360,8 @@ The controller has a ring node and a four-entry asynchronous FIFO in the
 *Ring node.* It forwards every ring symbol with one ``ring_clk`` register
 stage. It accepts a packet addressed to it by setting the acknowledge bit of
 the header as it passes, and answers a read by replacing the payload in
-flight. It refuses a packet (passes it unchanged) while the FIFO has no free
-entry or either domain is in reset. An accepted command is written to the
+flight. It refuses a command (opcode 1 to 4) while the FIFO has no free
+entry, and any packet while either domain is in reset. An accepted command is written to the
 FIFO after its last payload byte.
 
 *FIFO.* Four entries of a 2-bit command and a 32-bit word cross to
