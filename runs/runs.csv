@@ -113,3 +113,4 @@ top-23,top,base on the frame engine's drain (build folder efpga_top_t23; scan en
 top-23,top,ECO (repair_design at no margin with 2 buffers; 31 hold cells; 1 marker cleared); sign-off: setup +22.6 ps; hold +5.1 ps; 5 pins over the slew limit (up to 324.3 ps); 1 over the capacitance limit (10.29 fF),22.6,0,5.1,,0,3466.1,25381,2b76a63
 tile-27,tile,built again from an empty build folder at eight threads (make tile-final tile-eco tile-eco-views FLOW_CORES=8; 61 ECO cells and 5 markers cleared as before); sign-off size and slack: setup -8.2 ps; hold +3.0 ps,-8.2,-106,3.0,,,,,f2a124a
 top-24,top,the defaults from an empty build folder at eight threads on tile-27's ECO views (late port leaves moved at the clock tree; port registers 11.5 ps after and 32.9 ps before their mean on global route parasitics; no port balance buffer; global route 0 overflow; detailed route not finished in this record),,,,0,,,,4f17a77
+top-24,top,routed base again at eight threads (detailed route 2 h 49 min; 0 violations); sign-off groups on the routed base: fab_clk port skew 35.4 ps at SS; setup +2.0 ps; hold -16.8 ps; slew 331.9 ps at FF; 17 exceptions over 5080 endpoints; ECO failed (22 markers on its nets; 12 allowed),2.0,,-16.8,0,0,3494.6,,7eeabbb

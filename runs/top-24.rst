@@ -100,8 +100,96 @@ route (5_1_grt.log):
 Detailed route
 --------------
 
-Detailed route started at 12:45 on eight threads and had 7,825, 928, 489
-and 20 violations after its first four passes. Its fifth pass stood at
-90% with 4 violations from 14:36 to 14:50, when it was stopped for the
-landing, so the routed base, the ECO and their sign-off are not in this
-record.
+The first detailed route started at 12:45 on eight threads and was stopped
+at 14:50 in its fifth pass for the landing. The same command
+(``make top-final top-eco FLOW_CORES=8``) was started again on 27 December
+at 16:41 on commit 7eeabbb, whose flow files are those of commit 4f17a77.
+It restarted at the detailed route, since the stamps of every earlier stage
+still matched. At a pinned eight threads it went through the same passes:
+7,825, 928, 489 and 20 violations after the first four, then the router's
+guides passes left 1 and 1 violation, the first of them taking 62 minutes
+on one thread, and its stubborn-tiles pass left none. The route took 2 h 49
+min and ended with 0 violations and 294,859 um of wire
+(5_2_route.log).
+
+The routed base
+---------------
+
+The port clock report on the routed base with its own SPEF
+(``PORT_CLOCK_PARASITICS=.../base/6_final.spef``):
+
+.. code-block:: text
+
+   I/O band registers on fab_clk at SS (6_final.spef parasitics): 322, 610.4 to 647.2 ps, mean 636.3 ps, latest 10.8 ps after it, earliest 26.0 ps before it
+     643.8   647.2   19  clknet_leaf_5_phase_0_clk_regs  u_io_band/g_input[87].data_q$_DFF_P_/CLK
+     643.3   646.1   20  clknet_leaf_4_phase_0_clk_regs  u_io_band/g_input[98].data_q$_DFF_P_/CLK
+     637.9   640.5   11  clknet_leaf_25_phase_0_clk_regs  u_io_band/g_input[4].data_q$_DFF_P_/CLK
+     610.4   610.5    2  clock_split_56_net  u_io_band/output_q[63]$_SDFF_PN0_/CLK
+
+Sign-off on the routed base, signoff 1.6d with ``-D top_variant=base``
+(groups, not a whole run; the final database was not written, see below):
+
+.. code-block:: text
+
+   --only clocks,slack,electrical -j 3 (build/signoff/top24_base_cse)
+   PASS clocks (32 of 32): fab_clk port skew 35.4 ps at SS, 39.1 ps at TT,
+        42.0 ps at FF against 55.6 ps (279 port registers, none over; the
+        latest u_io_band/g_input[87].data_q at 647.2 ps at SS, mean 611.7)
+   FAIL slack: setup +2.0 ps (shift and capture, SS, a lane flop into
+        u_tile_7/trk_in[0]), +9.5 ps in func and config at SS
+        (u_tile_1/trk_out[26] to u_tile_6/trk_in[26]); hold -16.8 ps at FF
+        in every mode, a lane flop into the next one's scan input, 11 of
+        9,153 endpoints in func and config (the ECO's work)
+   FAIL electrical: slew up to 331.9 ps at FF, 326.9 ps at SS, against
+        320 ps at scan_en_leaf_67/A and scan_en_leaf_68/A (12 pins at SS,
+        6 at TT, 13 at FF); capacitance passes, u_tile_4/trk_out[39]
+        9.74 fF at FF against 10 fF
+
+   --only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,
+          routing,antenna,corners,parasitics,sdc,constrained,exceptions,
+          levels -j 4 (build/signoff/top24_base_rest)
+   PASS lock, placement, size, structure, grid, crossings (11 of 11),
+        equiv, parasitics, corners, rtl, macros, routing, exceptions, sdc,
+        constrained; antenna not applicable
+   OPEN levels
+   figures: cell_area_um2=3494.6 exceptions=17 excepted_endpoints=5080
+        timed_endpoints=42072 synth_cells=20851 wire_length_um=294860
+
+The routed base's slew and hold misses are the ones that the ECO is there
+to repair. The routed base is not the final database, so these figures
+are not recorded in runs/signoff.csv.
+
+The ECO
+-------
+
+``make top-eco`` (the settings of TOP_ECO_SETTINGS in mk/top.mk) ran from
+19:35 to 20:58 on the routed base and failed:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 2 slew violations.
+   [INFO RSZ-0038] Inserted 1 buffers in 2 nets.
+   [INFO FLW-0988] ECO: 35 endpoints under 5 ps of hold slack.
+   worst slack min 1.5
+   worst slack max -688.0
+   [INFO FLW-0983] ECO: 121 new or resized cells, 25647 locked.
+   [INFO FLW-0980] ECO: 175 nets to route again, 0 of them on M1 in a changed cell, 54 wires destroyed.
+   [INFO FLW-0986] ECO: 714 routing markers, 22 of them on nets routed here.
+   [ERROR FLW-0989] ECO: 22 markers on nets routed here, 12 allowed.
+
+The 22 markers lie on 15 pairs of nets. Eleven of the pairs hold an ECO
+hold buffer's net. The other four are ``u_config_lanes/_2957_`` with
+``_2961_`` (5 markers), ``delaynet_49_fab_clk`` with ``net2532``, and
+``net2505`` with ``net284`` and with
+``u_config_controller/u_command_fifo/_0091_``. Which of these the ECO
+routed again was not read. The stage wrote the database with its markers (6_0_eco_markers.odb) and no
+final database, so ``make signoff`` on the committed files now stops at
+the top's ECO. The clearing stage, which routes the marked nets again,
+was therefore not reached. The -688.0 ps is the ECO's own setup estimate
+after the hold buffers, before they are placed and routed. The tile's ECO
+printed -107.2 ps at that point and -8.0 ps after its route. Its cause at
+the top was not read.
+
+Not run on top-24: the ECO's final database and everything signed off on
+it (the record, power, IR, DRC, LVS, gate and shift simulation, the scan
+check and flat timing).

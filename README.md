@@ -50,9 +50,14 @@ to a GDS. Both final databases are ECOs on their routed databases:
   leaves), which left the port
   registers within 11.5 ps after and 32.9 ps before their mean on the
   global route's parasitics, with no port balance buffer. Top-24's
-  detailed route, ECO and sign-off were not finished in this record, so
-  the top's figures below are still top-23's, a layout that the committed
-  files no longer build.
+  detailed route ended with 0 violations (2 h 49 min at eight threads,
+  commit 7eeabbb). Sign-off groups on its routed base pass the clocks
+  check: fab_clk port skew 35.4 ps at SS, 39.1 ps at TT and 42.0 ps at
+  FF against 55.6 ps. Its ECO (`make top-eco`) then stops on 22 routing
+  markers on the nets it routed, against the 12 allowed, so `make top-eco`
+  and `make signoff` fail on the committed files and top-24 has no final
+  database. The top's figures below are therefore still top-23's, a layout
+  that the committed files no longer build.
 
 Figures from tile-26, top-22 and earlier layouts are kept in their run
 records; they do not describe the current design.
@@ -210,14 +215,26 @@ must.
 
 Each stands in `signoff/pending` with its figure.
 
-- **Top-24 and the record** (row `efpga_top:record:*`): the top that the
-  committed files build (top-24) has been judged at global route only; its
-  routed port skew, slack, electrical figures and power are not read, and
-  the top's figures in `runs/signoff.csv` are still top-20's (3,462.2 um2
-  of cells, 16 exceptions over 900 endpoints). The capture mode's `scan_en`
-  multicycle (commit bf547bd) added an exception over the scan enables
-  since, so a whole run misses the record until top-24's is written with
-  `--record`.
+- **Top-24's ECO and the record** (row `efpga_top:record:*`): the top
+  that the committed files build (top-24, `runs/top-24.rst`) is routed
+  with 0 violations. Its ECO stops with `FLW-0989`: of 714 routing markers,
+  22 lie on the 175 nets that it routed again, and 12 are allowed. The
+  stage writes `6_0_eco_markers.odb` and no final database, and so
+  `make signoff` fails at the top's layout step. On the routed base, sign-off's
+  groups (signoff 1.6d, `-D top_variant=base`, build/signoff/top24_base_cse
+  and top24_base_rest) give:
+  - clocks PASS, with fab_clk port skew 35.4 ps at SS against 55.6 ps;
+  - setup +2.0 ps;
+  - hold -16.8 ps at FF, on 11 endpoints in func and config, the worst
+    at a lane flop's scan input;
+  - slew over 320 ps at 13 pins at FF, up to 331.9 ps, the worst two at
+    scan enable leaf buffers;
+  - 3,494.6 um2 of cells, and 17 exceptions over 5,080 endpoints.
+
+  The hold and slew misses are the ECO's work. The top's figures in
+  `runs/signoff.csv` are still top-20's (3,462.2 um2, 16 exceptions over
+  900 endpoints), so a whole run misses the record until a final top-24
+  is recorded with `--record`.
 
 - **Top slew and capacitance** (rows `efpga_top:electrical:slew/*` and
   `efpga_top:electrical:capacitance/*`): on top-23's final database five
