@@ -190,6 +190,14 @@ after the hold buffers, before they are placed and routed. The tile's ECO
 printed -107.2 ps at that point and -8.0 ps after its route. Its cause at
 the top was not read.
 
+The clearing stage (``flow/common/eco_clear.tcl``, ``ECO_CLEAR_MARKED=1``,
+eight threads) was run as an experiment in a scratch folder outside the
+build, from 21:13, on 6_0_eco_markers.odb, which has no fill cells and no
+SLVT swap. It routed the marked nets again. Its first pass left 738
+markers in the die, against 714 after the ECO's route. How many of them
+lie on its nets was not read. It was stopped in its second pass at 22:07
+for the landing, so it shows nothing either way.
+
 Not run on top-24: the ECO's final database and everything signed off on
 it (the record, power, IR, DRC, LVS, gate and shift simulation, the scan
 check and flat timing).
